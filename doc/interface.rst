@@ -213,7 +213,8 @@ A frame pair is sent in this order:
 4. the raster packets R(0) to R(H-1), after the last block packet.
 
 Every frame pair begins with its own configuration packet. Raster packets
-are numbered by their arrival: the first raster packet of a frame is R(-8).
+are numbered by their arrival: the first raster packet of a frame that is
+accepted is R(-8), and a discarded one gets no number.
 
 Configuration is taken as a whole when its packet ends. A configuration
 header that follows the last raster packet of the previous frame is held
@@ -268,7 +269,9 @@ The y axis is the same with ``S(dxm, dym - 1)``, ``S(dxm, dym)`` and
     sx = 256 * dxm + ox
     sy = 256 * dym + oy
 
-so ``|sx|`` and ``|sy|`` never exceed 1152 (4.5 pixels).
+A border minimum gets no fraction, so ``|sx|`` and ``|sy|`` never exceed
+1024 (4 pixels), and a scene displaced by 4.5 pixels is registered at 4. The
+line-bank ring is sized for 4.5 pixels, which leaves half a pixel to spare.
 
 Shift field
 ~~~~~~~~~~~
@@ -372,8 +375,10 @@ Where requests meet
    * - beat without bit 63 where a header is expected
      - The beat is accepted and discarded.
    * - packet shorter than its kind (tlast early)
-     - The missing payload words are taken as zero. s_axis_tready is low
-       while they are supplied.
+     - The missing payload beats are taken as beats of all zeros, before log
+       conversion, so a missing pixel becomes T[0] and a missing
+       configuration field becomes 0. s_axis_tready is low while they are
+       supplied.
    * - packet longer than its kind
      - The beats after the last payload beat are accepted and discarded up
        to and including the one with tlast.

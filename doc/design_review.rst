@@ -1,0 +1,145 @@
+Plan review
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only faults they could show. A second reading of the plan against
+the requirements followed and added four cases (S1 to S4). The plan and the
+interface document carry every fix below. Each row names the bench run or
+layout run that covers it; the run names are the bench's ``+test=`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fixed costs per row (16 cycles) and per frame (a serial preload of
+       eight rows, point loads not hidden) do not scale with pixels. A
+       64 x 64 frame took 19,404 cycles against its 18,750 share of 4.8 M,
+       a 32 x 1024 frame was 8% over, and the 256 x 128 workload at 5
+       multipliers scaled to 6.85 M against 6.8 M.
+     - serious
+     - The next point's load overlaps the match (96 of its 208 words, 2,416
+       cycles a point), a row change costs at most one cycle, R(-8) to
+       R(-1) are accepted during matching, and the smallest frame is
+       64 x 64. The budget is derived for 64 x 64, 256 x 128 and
+       1024 x 1024 at both multiplier counts (plan, Cycle budget).
+     - ``workload`` (FIGURE lines and the throughput goal), ``narrow``
+       (a 64-pixel-wide frame against its own scaled limit), ``smallest``
+   * - R2
+     - A display reset alone made the core drop the rest of the frame. When
+       both resets are released together the two FIFO-side synchronizers
+       can resolve a cycle apart, the core sees a display-only reset and
+       drops all of the first frame, and the bench waits for ever. A display
+       reset during matching also threw away a frame that had not started.
+     - serious
+     - Output is dropped only when the FIFO is emptied under a frame whose
+       first output beat had already been written, and only until the next
+       frame's first beat.
+     - ``reset_both``, ``reset_disp`` (during matching: frame whole; during
+       the warp: rest dropped, next frame whole)
+   * - R3
+     - A configuration packet after R(H-1) changes width, offset and table
+       while up to 4 contrast words and the warp pipeline of the old frame
+       are in flight, and m_axis back-pressure stretches that window. A
+       1024-wide frame followed by a 256-wide one gave wrong pixels at
+       x 1008 to 1023 of its last row.
+     - serious
+     - A configuration header is held (s_axis_tready low) until the
+       previous frame's output beats are all in the output FIFO.
+     - ``back_to_back`` (different width, offset and table, m_axis stalled
+       across the boundary)
+   * - R4
+     - The later tap change (edge pixels, about 80 gates and two flops, at
+       most 200 cells) fits only if the netlist keeps a select code per tap.
+       If synthesis folds the four tap multiplexers of a class into one
+       rotator, the change needs a new multiplexer on every tap bit, 256
+       cells.
+     - moderate
+     - The tap selector is driven by registered per-tap select codes that
+       keep their names through synthesis; the change rewrites only the
+       logic that computes them.
+     - CI check ``scripts/check_select_registers.tcl`` on the synthesized
+       netlist
+   * - R5
+     - The bound of 4.5 pixels on the shift assumed a parabola, which is
+       undefined on a flat or saturated surface (0/0) and on a minimum at
+       dx or dy = plus or minus 4. Sums saturate at 20 bits once the mean
+       absolute difference passes 4,096.
+     - moderate
+     - Offset 0 on a border minimum or a zero denominator; the offset is
+       within plus or minus 128/256 by construction; ties resolved by rule
+       (see S1).
+     - model unit tests in ``model/test_model.py``; bench run ``smallest``
+       (saturated surface, border minimum on each axis, tie)
+   * - R6
+     - Macro input hold had been budgeted at the fast corner (0.41 ns). At
+       the slow corner A_ADDR needs 0.80 to 0.94 ns and A_DIN up to
+       1.05 ns, so flops at the pins with the macro clocked 0.3 ns early
+       miss hold by about 0.3 ns on some 760 pins.
+     - moderate
+     - Macros are clocked about 0.7 ns early, sized from the slow-corner
+       hold. Hold at every macro input is checked at both corners, with
+       delay cells along the pin faces where the advance falls short.
+     - ``scripts/macro_clock_advance.tcl`` on the placed and later the
+       built-tree database, at both corners
+   * - R7
+     - The outline was to be fixed from the synthesized area. Tree, repair
+       and hold buffers add 15 to 20%, and about 2,000 tie cells serve the
+       macros' fixed pins, so the routed design would land near 56%.
+       The placed count would be about 34,000 while MULTIPLIERS was to be
+       chosen on a synthesis count.
+     - serious
+     - The outline is derived at RTL freeze from the cell area of the first
+       routed pass. MULTIPLIERS is chosen on the projected placed count.
+     - ``scripts/check_floorplan.tcl`` (utilization by the plan's
+       definition); the first synthesis record in ``runs/``
+   * - S1
+     - A featureless or saturated block (identical frames, a uniform region
+       behind a collimator) has 81 equal SADs. The first in scan order is
+       (-4, -4) and the border rule only zeroes the fraction, so the point
+       gets a shift of (-4, -4). A textured neighbour gets (0, 0), and the
+       interpolated field in between displaces real structure by two
+       pixels.
+     - serious
+     - Among equal minima the smallest dx*dx + dy*dy wins, then the first
+       in scan order. A flat or saturated surface gives (0, 0).
+     - model unit tests; bench run ``smallest`` (flat region)
+   * - S2
+     - Each reset cleared the FIFO flops of the other, still running, clock
+       domain asynchronously. A display reset just before a clk_core edge
+       changed the write pointer and full state while the warp sampled
+       them; a core reset changed the read side in mid-cycle of clk_disp and
+       could withdraw m_axis_tvalid before tready.
+     - serious
+     - Each side synchronizes the other side's reset (assertion and
+       release) and uses it as a synchronous clear. Pointer synchronizers
+       have three stages, one more than the reset indicator, so the clear
+       arrives first. A beat offered on m_axis stays until taken.
+     - ``reset_core``, ``reset_disp``, ``reset_both`` (reset swept over the
+       cycles of a transfer between clocks, AXI stability assertion)
+   * - S3
+     - After a core reset in mid-packet the controller keeps its pixel beat
+       on s_axis. The unpacker took it as a header; if it decoded as a
+       configuration, a frame started whose block packets never came, and
+       s_axis_tready stayed low for ever.
+     - serious
+     - Bit 63 marks a header and is clear in every payload beat. After a
+       core reset, beats are discarded up to the first configuration
+       header.
+     - ``reset_core`` (source keeps its beat and restarts with garbage)
+   * - S4
+     - A core reset alone sends the display a partial frame, although the
+       plan promised whole frames. The next beat is the first beat of a
+       later frame, and the cut row never gets its tlast.
+     - moderate
+     - The interface document now states that a core reset or a
+       configuration packet in an open frame abandons the output frame,
+       possibly in mid-row; tuser always starts a new frame and the display
+       pipeline discards a partial one.
+     - ``reset_core`` (partial frame accepted only there, next frame whole)

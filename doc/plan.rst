@@ -1,0 +1,359 @@
+staghorn implementation plan
+============================
+
+staghorn registers a mask frame to a contrast frame and subtracts it, for
+the digital subtraction angiography path of an X-ray image processor. It sits
+between the chip's frame-store controller (west) and its display pipeline
+(east). It takes configuration, block-matching traffic and raster lines on a
+64-bit AXI4-Stream, estimates a dense shift field with a nine-lane block
+matcher and a subpixel fit, warps the mask with a Catmull-Rom bicubic filter
+and streams the subtracted frame out through an asynchronous FIFO. The port
+behaviour and the arithmetic are specified in the interface document; the
+units and their signals in the units page.
+
+The block is built in IHP SG13G2 as one flat design named ``staghorn``. It
+is about 31,000 placed cells and ten SRAM macros, which is small enough for a
+flat run, and its congested region (line banks, tap selector, warp) cannot be
+separated from its macros anyway.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clk_core
+     - 115 MHz (8.695 ns) at the slow corner (1.08 V, 125 C); hold also at
+       the fast corner
+   * - clk_disp
+     - 74.25 MHz (13.468 ns), asynchronous, output FIFO read side and m_axis
+   * - modes
+     - functional; scan shift at 25 MHz (40 ns) on both clocks
+   * - uncertainty
+     - setup 3% of the period (0.261, 0.405 and 1.2 ns); hold 50 ps; 5% OCV
+   * - west stream (s_axis)
+     - input and output delay 3.5 ns on clk_core
+   * - east stream (m_axis)
+     - input and output delay 6.0 ns on clk_disp
+   * - outline
+     - 1.5:1, short edges west and east; clocks, resets and scan south
+   * - utilization
+     - 52% (standard cells without fill, decap and taps, plus macros, over
+       the core, on the routed design)
+   * - keep-out
+     - 150 x 150 um, a third of the width in from the east edge at
+       mid-height; no cells, no Metal1 to Metal4 routing
+   * - layers
+     - signals Metal1 to Metal5; grid on Metal5 and TopMetal1; TopMetal2 is
+       the chip's
+   * - static IR drop
+     - within 3% per rail
+   * - global routing
+     - no overflow in any macro channel
+   * - throughput
+     - a 1024 x 1024 frame pair in 4.8 M cycles (10 multipliers) or 6.8 M
+       (5 multipliers), smaller frames pro rata
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+     - notes
+   * - clk_core
+     - clock port
+     - 8.695 ns
+     - everything but the FIFO read side
+   * - clk_disp
+     - clock port
+     - 13.468 ns
+     - FIFO read side and m_axis
+   * - rst_core_n
+     - reset port
+     - active low
+     - asynchronous assertion, two-flop release in clk_core
+   * - rst_disp_n
+     - reset port
+     - active low
+     - the same in clk_disp
+   * - func
+     - mode
+     - both clocks at speed
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - mode
+     - both clocks at 40 ns
+     - scan_en = 1, test_mode = 1
+
+The two clocks meet only in the output FIFO. Its Gray pointers cross through
+three-flop synchronizers and each side learns of the other side's reset
+through a two-flop synchronizer, which it uses as a synchronous clear. The
+reset indicator is one stage shorter than the pointer synchronizers, so a
+pointer that jumps because of a reset is never seen before the clear. No
+flop of a running domain is cleared asynchronously by the other domain's
+reset. Each reset must stay low for 4 cycles of the slower clock of the mode
+(54 ns in func, 160 ns in shift), which covers the other side's detection
+(two flops) and its clear (one cycle) before either side leaves reset.
+
+Every crossing is bounded by a maximum delay of one clk_core period
+(8.695 ns) with latency ignored, and has no hold check. There are no clock
+groups and no blanket false paths.
+
+Units and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - planned cells
+     - memories
+   * - staghorn_unpacker
+     - headers, packet rules, four-lane log conversion, steering
+     - 3,500
+     -
+   * - staghorn_config
+     - frame size, offset, log table
+     - 1,000
+     -
+   * - staghorn_frame_ctrl
+     - frame state, counters, hold and flush
+     - 800
+     -
+   * - staghorn_block_buffer
+     - rotating base, loads into free slots
+     - 500
+     - block_ram (256x64)
+   * - staghorn_matcher
+     - nine SAD lanes, window shift registers, 81 x 20-bit surface
+     - 9,000
+     -
+   * - staghorn_subpixel
+     - minimum, parabola per axis, serial divider
+     - 800
+     -
+   * - staghorn_shift_field
+     - two points a word, bilinear interpolation along the row
+     - 1,500
+     - shift_field_ram (512x64)
+   * - staghorn_line_banks
+     - pin registers, capture registers, write arbitration
+     - 2,000
+     - bank_e0 to bank_e3, bank_o0 to bank_o3 (512x64)
+   * - staghorn_tap_select
+     - select codes, column select, row-bank select
+     - 2,500
+     -
+   * - staghorn_warp
+     - phase table, MULTIPLIERS 16x9 multipliers, subtract and clamp
+     - 7,500
+     -
+   * - staghorn_out_fifo
+     - 8 x 66-bit asynchronous FIFO
+     - 1,200
+     -
+   * - staghorn_axis_out
+     - m_axis register
+     - 300
+     -
+
+``MULTIPLIERS`` in ``staghorn_pkg`` is 10 or 5. A bicubic pixel takes 20
+products (16 horizontal, 4 vertical). With 10, eight multipliers do two tap
+rows a cycle and two do the vertical taps, so a pixel takes 2 cycles; with 5
+the split is 4 and 1 and a pixel takes 4 cycles. The value is chosen after
+the first synthesis as the one whose projected placed count lies nearer
+31,000. The projection adds 15 to 20% for tree, repair and hold buffers and
+about 207 tie cells for each macro's fixed pins. The decision and its counts
+are in the run records.
+
+Cycle budget
+------------
+
+Each lane takes one block pixel and one window pixel a cycle, so a point
+needs 9 x 16 x 16 = 2,304 cycles. For each pass (dy) and block row the
+buffer's single port reads 4 block words and 6 window words, which leaves
+864 of the 2,304 port cycles free. The next point's first 48 words go into
+the 48 spare words at any time, and its next 48 words into the current
+point's window rows 0 to 7 during the last pass, which no longer reads them.
+The remaining 112 words load after the match. A point therefore costs
+2,416 cycles, and only the first point's 209-beat load is exposed.
+
+Raster packets R(-8) to R(-1) go to the line banks, which are idle during
+matching, so they cost nothing when sent between block packets. The warp
+takes 2 cycles a pixel (4 with 5 multipliers) and at most one cycle a row
+change. With 300 cycles allowed for the last fit and pipeline fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame pair
+     - points
+     - bound, 10 multipliers
+     - limit
+     - bound, 5 multipliers
+     - limit
+   * - 1024 x 1024
+     - 1,024
+     - 4,572,669
+     - 4,800,000
+     - 6,669,821
+     - 6,800,000
+   * - 256 x 128 (workload)
+     - 32
+     - 143,485
+     - 150,000
+     - 209,021
+     - 212,500
+   * - 64 x 64 (smallest)
+     - 4
+     - 18,429
+     - 18,750
+     - 26,621
+     - 26,563
+
+The bound is ``209 + 2416 N + c W H + H + 300`` cycles with c = 2 or 4. At
+5 multipliers the 64 x 64 bound exceeds its share of the limit by 58 cycles
+when all 300 cycles of allowance are used; the measured figure decides.
+
+Memory read path
+----------------
+
+A 512x64 read takes 6.42 to 6.60 ns from clock to data at the slow corner.
+Of the 8.695 ns period, the setup uncertainty (0.261 ns), the 5% derate on
+the read (0.33 ns) and the capture flop's setup (about 0.15 ns) leave about
+1.3 ns. Each bank's address, enable and write flops drive the macro pins
+directly, and its 64-bit read data goes straight into capture flops beside
+the pins, so the read cycle carries only wire.
+
+Macro input hold at the slow corner is 0.80 to 0.94 ns on A_ADDR and up to
+1.05 ns on A_DIN (0.41 ns at the fast corner). We clock the macros about
+0.7 ns ahead of their address and capture registers. The read path gains the
+advance and the address path, whose setup at the macro is negative, absorbs
+it. Where the advance leaves a hold miss, delay cells go in the rows along
+the pin faces; at most about 760 are needed (12,400 um2).
+
+Floorplan
+---------
+
+The die follows from 52% utilization. With about 0.82 mm2 of placed cells
+(synthesis plus 15 to 20% of tree, repair and hold buffers, and about 2,000
+tie cells) and 1.444 mm2 of macros (nine 784.48 x 191.34 um and one
+784.48 x 118.78 um), the core is about 4.35 mm2. At 1.5:1 that is a die of
+about 2,600 x 1,733 um with the core 20 um inside it. The outline is fixed
+at RTL freeze from the cell area of the first routed pass. The scripts take
+the die size from one setting and derive every position from it.
+
+The SRAMs are 784.48 um wide with every pin on one long edge. Macros block
+Metal1 to Metal4, so signals cross them only on Metal5, which is horizontal,
+and vertical traffic needs gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - zone
+     - x (um)
+     - y (um)
+     - contents
+   * - west zone
+     - 20 to 925
+     - full height
+     - unpacker by the west pins, configuration, matcher, subpixel fit,
+       shift-field interpolator
+   * - block_ram
+     - 60 to 844
+     - 1,594 to 1,713, R0 (pins down)
+     - matcher below it
+   * - shift_field_ram
+     - 60 to 844
+     - 60 to 251, MX (pins up)
+     - interpolator above it
+   * - west gap
+     - 925 to 965
+     - full height
+     - write buses into the channels, south test pins
+   * - column A
+     - 965 to 1,750
+     - see stack
+     - even-word banks
+   * - column gap
+     - 1,750 to 1,796
+     - full height
+     - class 2 and 3 column-select results, clock trunks
+   * - column B
+     - 1,796 to 2,580
+     - see stack
+     - odd-word banks
+
+Both columns stack, from the south: class 3 banks MX (y 20 to 211), the
+south channel (211 to 301), class 1 banks MX (301 to 493), the middle band
+(493 to 1,240), class 0 banks R0 (1,240 to 1,432), the north channel (1,432
+to 1,522) and class 2 banks R0 (1,522 to 1,713).
+
+Classes 0 and 1 face the middle band, and classes 2 and 3 face the north and
+south channels, which hold their capture registers and column select. Their
+64-bit results run down the column gap past one macro row into the band. The
+row-bank select and the warp sit in the band beside the keep-out, and the
+output FIFO at the band's east end by the east pins. The 512 captured bits
+never cross the band: each class's 128 bits run along its own face toward
+the column gap, and only 4 x 64 bits reach the warp. The channels are 90 um
+wide, which leaves rows along each pin face for the hold cells of the macro
+inputs.
+
+The keep-out is centred at (2W/3, H/2), about x 1,658 to 1,808 and y 792 to
+942 for the planned die. It gets a hard placement blockage, a routing
+blockage on Metal1 to Metal4 and no followpins.
+
+Pins are placed by script in bus order: s_axis on the west edge and m_axis
+on the east edge, both near mid-height; clk_core and clk_disp at the south
+end of the column gap; resets, test_mode and the scan ports at the south end
+of the west gap.
+
+Clock tree, power and scan
+--------------------------
+
+- clk_core enters at the column gap and runs up it to the middle band. The
+  tree clocks every macro about 0.7 ns ahead of its address and capture
+  registers. Hold at every macro input is checked at both corners. The
+  kit's fanout limit of 8 holds on every net of the tree, and the leaves
+  beside staghorn_tap_select keep one free load each for later changes.
+- The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1
+  vertical straps. The TopMetal1 straps are the block's VDD and VSS pins.
+  Metal5 straps cross the SRAMs' Metal4 supply pins (VDD! and VDDARRAY! on
+  VDD, VSS!). Static drop stays within 3% per rail.
+- There are nine scan chains: 0 to 7 in clk_core, balanced and stitched by
+  placement, and 8 in clk_disp. Clock gates are sg13g2_slgcp_1 behind
+  ``staghorn_clock_gate`` with test enable scan_en. In test_mode the reset
+  synchronizers pass the reset pin. No chain ends on a synchronizer's first
+  stage.
+
+Provisions for the tap change
+-----------------------------
+
+A later revision is expected to replace out-of-frame taps by the nearest
+edge pixel. It touches only the logic that computes the select codes in
+staghorn_tap_select (about 80 gates and two flops) with macros, grid and tree
+frozen and at most 200 cells added or moved. So the tap selector keeps its
+registered select codes (``tap_column_select``, ``tap_column_zero``,
+``tap_row_class``, ``tap_row_zero``) by name through synthesis, placement
+density around it is kept near 50%, its clock leaves keep free loads, and a
+scan chain runs through it.
+
+Verification
+------------
+
+The reference model (``model/staghorn_model.py``) computes every output bit
+from the interface document and makes the bench's expected outputs. The
+self-checking bench (``tb/staghorn_tb.sv``) was written from the interface
+document by someone other than the RTL's author. Its runs stay under 40 s
+together and cover the workload (256 x 128, throughput and power activity),
+a 64-pixel-wide frame against its own cycle limit, back-pressure on both
+streams, back-to-back frames with different configurations, shifts of plus
+and minus 4.5 pixels, frame borders, the subpixel rules, malformed traffic
+and each reset alone and together in mid-traffic.
