@@ -1,0 +1,65 @@
+include flow/config.mk
+
+FLOW_DIR = build/flow
+LOG_DIR = $(FLOW_DIR)/logs
+ORFS_WORK = $(FLOW_DIR)/orfs
+SYNTH_DIR = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+SYNTH_ODB = $(SYNTH_DIR)/1_synth.odb
+SYNTH_NETLIST = $(FLOW_DIR)/1_synth.v
+
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK)
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+RUN = mkdir -p $(LOG_DIR) && set -o pipefail && /usr/bin/time -f "$@: %e s, %M kB peak"
+
+export FLOW_DIR
+export SYNTH_ODB
+SHELL = /bin/bash
+
+.PHONY: synth floorplan pdn place ci-flow check-floorplan check-select-registers macro-advance early clean-flow
+.DELETE_ON_ERROR:
+
+# SYNTHESIS
+synth: $(SYNTH_ODB)
+
+$(SYNTH_ODB): $(VERILOG_FILES) flow/config.mk constraints/func.sdc
+	$(RUN) $(ORFS) clean_synth synth 2>&1 | tee $(LOG_DIR)/1_synth.log
+	cp $(SYNTH_DIR)/1_2_yosys.v $(SYNTH_NETLIST)
+	$(RUN) $(OPENROAD) flow/cell_count.tcl 2>&1 | tee $(LOG_DIR)/1_cell_count.log
+
+# FLOORPLAN, SCAN REPLACEMENT AND GRID
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_ODB) flow/setup.tcl flow/floorplan.tcl
+	$(RUN) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl
+	$(RUN) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+# PLACEMENT
+place: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+	$(RUN) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/4_place.log
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/4_place.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(FLOW_DIR)/4_place.def -rd png_file=$@ -r flow/layout_image.py
+
+# CHECKS
+check-select-registers: $(SYNTH_ODB)
+	$(RUN) scripts/check_select_registers.sh $(SYNTH_NETLIST) 2>&1 | tee $(LOG_DIR)/check_select_registers.log
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	$(RUN) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+macro-advance: $(FLOW_DIR)/4_place.odb
+	$(RUN) $(OPENROAD) scripts/macro_clock_advance.tcl 2>&1 | tee $(LOG_DIR)/macro_clock_advance.log
+
+early: $(FLOW_DIR)/4_place.odb
+	$(RUN) signoff run signoff/staghorn.toml --early $(FLOW_DIR)/4_place.odb 2>&1 | tee $(LOG_DIR)/early.log
+
+ci-flow: check-select-registers check-floorplan macro-advance early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
