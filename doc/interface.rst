@@ -217,10 +217,11 @@ are numbered by their arrival: the first raster packet of a frame that is
 accepted is R(-8), and a discarded one gets no number.
 
 Configuration is taken as a whole when its packet ends. A configuration
-header that follows the last raster packet of the previous frame is held
-(s_axis_tready low) until that frame's output beats have all been written to
-the output FIFO, so that the width, offset and table never change under a
-frame.
+packet that follows the last raster packet of the previous frame is held
+until that frame's output beats have all been written to the output FIFO, so
+that the width, offset and table never change under a frame. The header and
+at most one payload beat are accepted, and s_axis_tready then stays low
+until the previous frame has drained.
 
 Arithmetic
 ----------
@@ -394,8 +395,9 @@ Where requests meet
        ending in mid-row. The configuration is then taken and starts a new
        frame.
    * - configuration header after R(H-1)
-     - Held until the previous frame's output beats are in the output FIFO,
-       then taken.
+     - The packet is held (after its header and at most one payload beat)
+       until the previous frame's output beats are in the output FIFO, then
+       taken.
    * - shift field write and read
      - The warp starts only after the last grid point's shift is written, so
        they never meet.
@@ -415,14 +417,19 @@ is low during a display reset.
      - outcome
    * - rst_core_n alone
      - The core's state and the output FIFO are cleared. The display side
-       learns of it through a synchronizer and empties its side of the FIFO.
-       A beat already offered on m_axis stays offered until it is taken;
-       beats still in the FIFO are discarded. The frame on its way out is
+       learns of it through a synchronizer and empties its side of the FIFO
+       within 3 cycles of clk_disp. Until then it may still send beats of the
+       cut frame that were in the FIFO, at most one a cycle. A beat offered
+       on m_axis when the clear arrives stays offered until it is taken, and
+       the other beats in the FIFO are discarded. The frame on its way out is
        abandoned, possibly in mid-row.
    * - after rst_core_n ends
-     - s_axis beats are accepted and discarded up to the first
-       configuration header, whether or not the frame-store controller
-       restarts its stream with the reset.
+     - Every s_axis beat up to the first configuration header is accepted
+       and discarded on its own, so that header is found even inside an
+       unfinished packet, whether or not the frame-store controller
+       restarts its stream with the reset. Once a configuration has been
+       seen, packets that arrive with no frame open are discarded through
+       their tlast.
    * - rst_disp_n alone
      - The display side is cleared (m_axis_tvalid low). The core learns of
        it through a synchronizer and empties its side of the FIFO. If the

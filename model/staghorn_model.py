@@ -534,10 +534,15 @@ class _OpenFrame:
 def _packets(beats):
     kind = None
     words = []
+    seeking = True
     for tdata, tlast in beats:
         if kind is None:
             if not (tdata >> 63) & 1:
                 continue
+            # Until the first configuration header every beat is judged on its own
+            if seeking and (tdata >> 56) & 3 != CONFIGURATION:
+                continue
+            seeking = False
             kind = (tdata >> 56) & 3
             words = []
         else:
@@ -552,8 +557,9 @@ def _packets(beats):
 def decode_stream(beats):
     """Frames that a sequence of input beats (tdata, tlast) opens, as a list of Frame.
 
-    The beats arrive without a reset, and those before the first
-    configuration header are discarded. A beat without bit 63 where a
+    The beats arrive without a reset. Every beat before the first
+    configuration header is discarded on its own, so that header is found
+    even inside an unfinished packet. A beat without bit 63 where a
     header is expected is discarded. A packet of kind 3, or of a kind not
     expected in the frame's state, is discarded through its tlast. Short
     packets are completed with zero beats (raw pixel 0, which converts to

@@ -259,6 +259,15 @@ def test_abandoned_frame():
 
 # RUNNER
 
+def test_seek_after_reset():
+    contrast = texture(64, 64, seed=6)
+    mask = texture(64, 64, 0.4, -0.3, seed=6)
+    stream = model.frame_pair_stream(contrast, mask, 1000, TABLE)
+    expected = model.run_stream(stream)
+    unfinished = [model.header(model.BLOCK), (5, False), (6, False)]
+    assert model.run_stream(unfinished + stream) == expected
+
+
 def main():
     tests = [value for name, value in globals().items() if name.startswith("test_") and callable(value)]
     passed = 0

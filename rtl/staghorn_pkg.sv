@@ -2,7 +2,7 @@
 package staghorn_pkg;
 
   // BICUBIC WARP
-  parameter int MULTIPLIERS = 10;                        // 10: 2 cycles a pixel, 5: 4 cycles a pixel
+  parameter int MULTIPLIERS = 5;                         // 10: 2 cycles a pixel, 5: 4 cycles a pixel
   parameter int CYCLES_PER_PIXEL = (MULTIPLIERS == 10) ? 2 : 4;
 
   // PIXELS AND FRAMES
