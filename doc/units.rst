@@ -161,3 +161,47 @@ The warp fetches taps for output row y only after the first contrast word
 of row y has arrived. By then raster packet R(y-1) has ended, so mask rows
 up to y + 7 are in the banks, and the write of mask row y + 8 goes into the
 ring slot of row y - 8, which no later read uses.
+
+Signals inside a group of units
+-------------------------------
+
+These are named by the units that use them and are listed here so that the
+top level reads easily.
+
+.. list-table::
+   :header-rows: 1
+
+   * - between
+     - signals
+     - purpose
+   * - unpacker, frame control
+     - ``config_taken``, ``config_ended``, ``block_taken``,
+       ``raster_taken``; ``config_held``, ``block_expected``,
+       ``raster_expected``, ``raster_mask``, ``raster_contrast``,
+       ``raster_mask_row``
+     - packet events, and which kinds the open frame takes now
+   * - block buffer, matcher
+     - ``point_ready``, ``match_start``, ``read_request``, ``read_offset``,
+       ``read_busy``, ``read_final_pass``, ``read_valid``, ``read_data``
+     - a whole point waits; reads by offset within the point; which slots
+       the next point may overwrite
+   * - matcher, subpixel
+     - ``surface_valid``, ``surface_dy``, ``surface_dx``, ``surface_sum``
+     - the 81 sums of a point, read by index (dy + 4, dx + 4)
+   * - warp, line banks
+     - ``bank_read``, ``bank_read_even_address``,
+       ``bank_read_odd_address``, ``bank_read_slot``
+     - one read of all eight banks a pixel; ring slot of each row class
+   * - line banks, tap select
+     - ``bank_data`` (512)
+     - the captured words, class c even at 128c, odd at 128c + 64
+   * - warp, tap select
+     - ``tap_position_load``, ``tap_source_column``, ``tap_source_row``,
+       ``tap_code_load``, ``tap_column_load``, ``tap_row_load``,
+       ``tap_row_group``, ``tap_data``
+     - source position in, select codes loaded, selected taps out
+       (MULTIPLIERS / 5 tap rows a cycle)
+   * - output FIFO, output stream
+     - ``read_valid``, ``read_ready``, ``read_data``, ``read_last``,
+       ``read_first``
+     - the FIFO's head in clk_disp
