@@ -164,14 +164,24 @@ Units and sizes
      - 300
      -
 
+The planned counts above came from the architecture estimate, 31,000 placed
+cells in all. The first synthesis came out at 44,776 logic cells with 10
+multipliers and 40,350 with 5 (flat, slow corner, buffers and ties aside).
+Quick syntheses of single units put the difference mainly in the unpacker
+(8,700 cells, since each of its four lanes carries a 33-entry lookup and a
+17 x 9 multiply), the shift field (2,800) and the warp. We keep the function
+and correct the estimate: about 40,000 logic cells and 48,000 to 50,000
+placed cells with 5 multipliers. The run records give the figures.
+
 ``MULTIPLIERS`` in ``staghorn_pkg`` is 10 or 5. A bicubic pixel takes 20
 products (16 horizontal, 4 vertical). With 10, eight multipliers do two tap
 rows a cycle and two do the vertical taps, so a pixel takes 2 cycles; with 5
 the split is 4 and 1 and a pixel takes 4 cycles. The value is chosen after
 the first synthesis as the one whose projected placed count lies nearer
 31,000. The projection adds 15 to 20% for tree, repair and hold buffers and
-about 207 tie cells for each macro's fixed pins. The decision and its counts
-are in the run records.
+about 207 tie cells for each macro's fixed pins. It gave 53,600 to 55,800
+cells with 10 and 48,500 to 50,500 with 5, so ``MULTIPLIERS`` is 5 and a
+pixel takes 4 cycles.
 
 Cycle budget
 ------------
