@@ -300,11 +300,38 @@ module staghorn_matcher (
   // The fit reads the surface for about 110 cycles after surface_valid. The
   // next point's first row is captured at least 360 cycles later, so the
   // surface needs no second copy.
+  // The index is registered as one-hot row and column selects, which keeps the
+  // decode out of the 81-way select. A sum therefore appears the cycle after its index.
+  logic [LANES-1:0]    select_row;
+  logic [LANES-1:0]    select_column;
+  logic [SAD_BITS-1:0] row_sum [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_row <= '0;
+      select_column <= '0;
+    end else begin
+      for (int index = 0; index < LANES; index++) begin
+        select_row[index] <= surface_dy == 4'(index);
+        select_column[index] <= surface_dx == 4'(index);
+      end
+    end
+  end
+
   always_comb begin
-    if (surface_dy < 4'(LANES) && surface_dx < 4'(LANES))
-      surface_sum = surface[surface_dy][surface_dx];
-    else
-      surface_sum = '0;
+    for (int row = 0; row < LANES; row++) begin
+      row_sum[row] = '0;
+      for (int column = 0; column < LANES; column++) begin
+        row_sum[row] = row_sum[row] | (surface[row][column] & {SAD_BITS{select_column[column]}});
+      end
+    end
+  end
+
+  always_comb begin
+    surface_sum = '0;
+    for (int row = 0; row < LANES; row++) begin
+      surface_sum = surface_sum | (row_sum[row] & {SAD_BITS{select_row[row]}});
+    end
   end
 
 endmodule

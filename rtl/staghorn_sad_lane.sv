@@ -19,10 +19,14 @@ module staghorn_sad_lane (
   end
 
   // ACCUMULATE
-  assign total = (restart ? 21'd0 : {1'b0, sum}) + {5'd0, difference};
+  // Restart takes effect at the register rather than at the adder input, so that its
+  // wide fanout is buffered while the carry ripples.
+  assign total = {1'b0, sum} + {5'd0, difference};
 
   always_ff @(posedge clk) begin
-    if (total[20])
+    if (restart)
+      sum <= {4'd0, difference};
+    else if (total[20])
       sum <= '1;
     else
       sum <= total[19:0];

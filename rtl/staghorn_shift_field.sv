@@ -27,9 +27,30 @@ module staghorn_shift_field
   output logic [11:0] pixel_shift_y
 );
 
-  logic [10:0] frame_height;
+  // FRAME LIMITS
+  // The configuration settles at least eleven cycles before frame_start, so these copies
+  // are loaded every cycle and keep the subtractions off the sequencing paths.
+  logic [5:0]  last_block;                           // GW - 1
+  logic [3:0]  final_pair;                           // last pair of grid columns
+  logic [9:0]  last_row;                             // H - 1
+  logic [10:0] vertical_limit;                       // 32 (GH - 1)
+  logic [4:0]  limit_row;                            // GH - 2
 
-  assign frame_height = {height_blocks, 5'd0};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_block <= 6'd1;
+      final_pair <= 4'd0;
+      last_row <= 10'd63;
+      vertical_limit <= 11'd32;
+      limit_row <= 5'd0;
+    end else begin
+      last_block <= width_blocks - 6'd1;
+      final_pair <= 4'((width_blocks - 6'd1) >> 1);
+      last_row <= 10'({height_blocks, 5'd0} - 11'd1);
+      vertical_limit <= {height_blocks - 6'd1, 5'd0};
+      limit_row <= 5'(height_blocks - 6'd2);
+    end
+  end
 
   // POINT WRITES
   // Two points share a word and the macro has no bit mask, so an even point waits for its odd neighbour.
@@ -40,7 +61,7 @@ module staghorn_shift_field
   logic        point_word_clk;
 
   assign incoming_point = {shift_y, shift_x};
-  assign point_write = shift_valid & (shift_gx[0] | ({1'b0, shift_gx} == width_blocks - 6'd1));
+  assign point_write = shift_valid & (shift_gx[0] | ({1'b0, shift_gx} == last_block));
 
   always_ff @(posedge clk) begin
     if (shift_valid & ~shift_gx[0]) begin
@@ -105,14 +126,11 @@ module staghorn_shift_field
   logic [3:0]  producer_pair;
   logic [2:0]  producer_step;
   logic        producer_done;
-  logic [10:0] vertical_limit;
   logic [10:0] vertical_position;
   logic [4:0]  blend_row;
   logic [5:0]  blend_weight;
   logic [5:0]  row_weight;                           // fy, registered for the blend
   logic        last_pair;
-
-  assign vertical_limit = {height_blocks - 6'd1, 5'd0};
 
   always_comb begin
     if (producer_row < 10'd16) begin
@@ -124,7 +142,7 @@ module staghorn_shift_field
     end
 
     if (vertical_position == vertical_limit) begin
-      blend_row = 5'(height_blocks - 6'd2);
+      blend_row = limit_row;
       blend_weight = 6'd32;
     end else begin
       blend_row = vertical_position[9:5];
@@ -141,7 +159,7 @@ module staghorn_shift_field
     end
   end
 
-  assign last_pair = ({1'b0, producer_pair, 1'b0} + 6'd2 >= width_blocks);
+  assign last_pair = producer_pair >= final_pair;
 
   // PRODUCER SEQUENCE
   // The pair starts by reading row gy0, step 1 reads row gy0 + 1, steps 2 and 3 capture
@@ -180,7 +198,7 @@ module staghorn_shift_field
       if ((producer_step == 3'd5) || (producer_step == 3'd4 && last_pair && width_blocks[0])) begin
         if (last_pair) begin
           producer_pair <= '0;
-          if ({1'b0, producer_row} == frame_height - 11'd1) begin
+          if (producer_row == last_row) begin
             producer_done <= 1'b1;
           end else begin
             producer_row <= producer_row + 10'd1;
@@ -335,14 +353,12 @@ module staghorn_shift_field
   // Column tests on the 32-pixel block index: T ramps from x = 16 to W - 16, and the
   // segment changes after x = 32b + 15 for b = 1 to GW - 2.
   logic [5:0] column_block;
-  logic [5:0] last_block;
 
   assign column_block = {1'b0, column[9:5]};
-  assign last_block = width_blocks - 6'd1;
   assign last_column = (column_block == last_block) && (column[4:0] == 5'd31);
   assign ramp = ((column_block != 6'd0) || column[4]) && ((column_block < last_block) || ((column_block == last_block) && !column[4]));
   assign boundary = (column[4:0] == 5'd15) && (column_block != 6'd0) && (column_block < last_block);
-  assign row_end = handshake & last_column & ({1'b0, row} != frame_height - 11'd1);
+  assign row_end = handshake & last_column & (row != last_row);
 
   assign row_load = field_ready & (blend_count == 2'd2) & ((consumer_state == ROW_WAIT) | row_end);
   assign segment_load = (blend_count != 2'd0)

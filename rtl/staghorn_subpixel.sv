@@ -25,8 +25,10 @@ module staghorn_subpixel (
     IDLE,
     SCAN,
     DRAIN,
+    LAST_SAMPLE,
     PROBE_LOW,
     PROBE_HIGH,
+    LOW_EXCESS,
     HIGH_EXCESS,
     DENOMINATOR,
     DIVIDE,
@@ -36,9 +38,13 @@ module staghorn_subpixel (
   state_t state;
 
   logic                axis;             // 0 for x, 1 for y
-  logic [3:0]          iteration;
+  logic [2:0]          iteration;
   logic [3:0]          scan_dy;
   logic [3:0]          scan_dx;
+
+  logic                read_valid;
+  logic [3:0]          read_dy;
+  logic [3:0]          read_dx;
 
   logic [SAD_BITS-1:0] sample;
   logic                sample_valid;
@@ -54,6 +60,8 @@ module staghorn_subpixel (
   logic [8:0]          quotient;
 
   // SURFACE INDEX
+  // The matcher registers the index ahead of its 81-way select, so a sample
+  // arrives two cycles after its index.
   always_comb begin
     surface_dy = best_dy;
     surface_dx = best_dx;
@@ -113,15 +121,21 @@ module staghorn_subpixel (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_dy <= '0;
+      read_dx <= '0;
       sample_valid <= 1'b0;
       sample_dy <= '0;
       sample_dx <= '0;
       best_dy <= '0;
       best_dx <= '0;
     end else begin
-      sample_valid <= state == SCAN;
-      sample_dy <= scan_dy;
-      sample_dx <= scan_dx;
+      read_valid <= state == SCAN;
+      read_dy <= scan_dy;
+      read_dx <= scan_dx;
+      sample_valid <= read_valid;
+      sample_dy <= read_dy;
+      sample_dx <= read_dx;
       if (sample_valid && sample_wins) begin
         best_dy <= sample_dy;
         best_dx <= sample_dx;
@@ -133,15 +147,17 @@ module staghorn_subpixel (
   // With p = a - b and q = c - b, both non-negative, the divider forms
   // Q = floor(256 p / (p + q)) and the offset is Q - 128. Below 128 the
   // offset is negative and a non-zero remainder rounds it up, toward zero.
+  // The top quotient bit, p >= p + q, equals q == 0 and is taken while the
+  // denominator is formed, so every divide step shifts the remainder.
   logic [SAD_BITS+1:0] dividend;
   logic [SAD_BITS+2:0] trial;
 
-  assign dividend = (iteration == 4'd0) ? remainder : {remainder[SAD_BITS:0], 1'b0};
+  assign dividend = {remainder[SAD_BITS:0], 1'b0};
   assign trial = {1'b0, dividend} - {2'b00, denominator};
 
   always_ff @(posedge clk) begin
     case (state)
-      PROBE_HIGH: begin
+      LOW_EXCESS: begin
         remainder <= {1'b0, excess};
       end
       HIGH_EXCESS: begin
@@ -149,6 +165,9 @@ module staghorn_subpixel (
       end
       DENOMINATOR: begin
         denominator <= remainder[SAD_BITS:0] + denominator;
+        if (denominator == '0)
+          remainder <= '0;
+        quotient <= {8'd0, denominator == '0};
       end
       DIVIDE: begin
         if (!trial[SAD_BITS+2])
@@ -215,6 +234,9 @@ module staghorn_subpixel (
             state <= DRAIN;
         end
         DRAIN: begin
+          state <= LAST_SAMPLE;
+        end
+        LAST_SAMPLE: begin
           axis <= 1'b0;
           state <= PROBE_LOW;
         end
@@ -222,6 +244,9 @@ module staghorn_subpixel (
           state <= PROBE_HIGH;
         end
         PROBE_HIGH: begin
+          state <= LOW_EXCESS;
+        end
+        LOW_EXCESS: begin
           state <= HIGH_EXCESS;
         end
         HIGH_EXCESS: begin
@@ -232,8 +257,8 @@ module staghorn_subpixel (
           state <= DIVIDE;
         end
         DIVIDE: begin
-          iteration <= iteration + 4'd1;
-          if (iteration == 4'd8)
+          iteration <= iteration + 3'd1;
+          if (iteration == 3'd7)
             state <= RESULT;
         end
         RESULT: begin

@@ -299,20 +299,34 @@ module staghorn_unpacker
   assign word_column = packet_contrast ? beat_index[8:1] : beat_index[7:0];
 
   // CONVERSION PIPELINE
+  // Each lane registers its raw pixel ahead of the table lookup, so that the parser state
+  // reaches only registers and never the table selects.
+  logic        raw_valid;
   logic        stage1_valid;
   logic        stage2_valid;
+  logic        stage3_valid;
   logic        output_valid;
+  logic [1:0]  raw_destination;
   logic [1:0]  stage1_destination;
   logic [1:0]  stage2_destination;
+  logic [1:0]  stage3_destination;
   logic [1:0]  output_destination;
+  logic        raw_last;
   logic        stage1_last;
   logic        stage2_last;
+  logic        stage3_last;
+  logic [9:0]  raw_row;
   logic [9:0]  stage1_row;
   logic [9:0]  stage2_row;
+  logic [9:0]  stage3_row;
+  logic [7:0]  raw_column;
   logic [7:0]  stage1_column;
   logic [7:0]  stage2_column;
+  logic [7:0]  stage3_column;
+  logic        raw_clk;
   logic        stage1_clk;
   logic        stage2_clk;
+  logic        stage3_clk;
   logic        output_clk;
   logic        output_taken;
   logic [63:0] output_data;
@@ -322,23 +336,36 @@ module staghorn_unpacker
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      raw_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       output_valid <= 1'b0;
     end else if (flush) begin
+      raw_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       output_valid <= 1'b0;
     end else if (advance) begin
-      stage1_valid <= word_emit;
+      raw_valid <= word_emit;
+      stage1_valid <= raw_valid;
       stage2_valid <= stage1_valid;
-      output_valid <= stage2_valid;
+      stage3_valid <= stage2_valid;
+      output_valid <= stage3_valid;
     end
   end
 
-  staghorn_clock_gate u_stage1_gate (
+  staghorn_clock_gate u_raw_gate (
     .clk       (clk),
     .enable    (word_emit),
+    .scan_en   (scan_en),
+    .gated_clk (raw_clk)
+  );
+
+  staghorn_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (advance && raw_valid),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
@@ -350,18 +377,32 @@ module staghorn_unpacker
     .gated_clk (stage2_clk)
   );
 
-  staghorn_clock_gate u_output_gate (
+  staghorn_clock_gate u_stage3_gate (
     .clk       (clk),
     .enable    (advance && stage2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_clk)
+  );
+
+  staghorn_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (advance && stage3_valid),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
+  always_ff @(posedge raw_clk) begin
+    raw_destination <= word_destination;
+    raw_last <= packet_kind == KIND_BLOCK && last_payload;
+    raw_row <= packet_row;
+    raw_column <= word_column;
+  end
+
   always_ff @(posedge stage1_clk) begin
-    stage1_destination <= word_destination;
-    stage1_last <= packet_kind == KIND_BLOCK && last_payload;
-    stage1_row <= packet_row;
-    stage1_column <= word_column;
+    stage1_destination <= raw_destination;
+    stage1_last <= raw_last;
+    stage1_row <= raw_row;
+    stage1_column <= raw_column;
   end
 
   always_ff @(posedge stage2_clk) begin
@@ -371,27 +412,34 @@ module staghorn_unpacker
     stage2_column <= stage1_column;
   end
 
+  always_ff @(posedge stage3_clk) begin
+    stage3_destination <= stage2_destination;
+    stage3_last <= stage2_last;
+    stage3_row <= stage2_row;
+    stage3_column <= stage2_column;
+  end
+
   always_ff @(posedge output_clk) begin
-    output_destination <= stage2_destination;
-    load_last <= stage2_last;
-    mask_row <= stage2_row;
-    mask_word <= stage2_column;
+    output_destination <= stage3_destination;
+    load_last <= stage3_last;
+    mask_row <= stage3_row;
+    mask_word <= stage3_column;
   end
 
   // LOG CONVERSION LANES
   // Entries are split by parity so that T[s] and T[s+1] come from three 16-way selects on s >> 1.
-  logic [LOG_BITS-1:0] even_entry [TABLE_ENTRIES/2+1];
+  logic [LOG_BITS-1:0] even_entry [TABLE_ENTRIES/2];
   logic [LOG_BITS-1:0] odd_entry [TABLE_ENTRIES/2];
+  logic [LOG_BITS-1:0] next_even_entry [TABLE_ENTRIES/2];
 
-  for (genvar pair = 0; pair <= TABLE_ENTRIES / 2; pair++) begin : g_even
+  for (genvar pair = 0; pair < TABLE_ENTRIES / 2; pair++) begin : g_pair
     assign even_entry[pair] = log_table[2*LOG_BITS*pair +: LOG_BITS];
-  end
-
-  for (genvar pair = 0; pair < TABLE_ENTRIES / 2; pair++) begin : g_odd
     assign odd_entry[pair] = log_table[2*LOG_BITS*pair+LOG_BITS +: LOG_BITS];
+    assign next_even_entry[pair] = log_table[2*LOG_BITS*pair+2*LOG_BITS +: LOG_BITS];
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [RAW_BITS-1:0] raw_pixel;
     logic [3:0]          pair;
     logic                odd_segment;
     logic [8:0]          fraction;
@@ -400,41 +448,55 @@ module staghorn_unpacker
     logic [LOG_BITS-1:0] even_upper;
     logic [LOG_BITS-1:0] lower_entry;
     logic [LOG_BITS-1:0] upper_entry;
-    logic [LOG_BITS-1:0] stage1_base;
-    logic [LOG_BITS:0]   stage1_slope;               // signed difference of adjacent entries
+    logic [LOG_BITS-1:0] stage1_lower;
+    logic [LOG_BITS-1:0] stage1_upper;
     logic [8:0]          stage1_fraction;
     logic [LOG_BITS-1:0] stage2_base;
-    logic [17:0]         stage2_product;             // product >>> 8
+    logic [LOG_BITS:0]   stage2_slope;               // signed difference of adjacent entries
+    logic [8:0]          stage2_fraction;
+    logic [LOG_BITS-1:0] stage3_base;
+    logic [17:0]         stage3_product;             // product >>> 8
     logic signed [25:0]  product;
     logic [17:0]         rounded_sum;
 
+    always_ff @(posedge raw_clk) begin
+      raw_pixel <= payload_data[16*lane +: RAW_BITS];
+    end
+
     // TABLE LOOKUP
-    assign pair = payload_data[16*lane+10 +: 4];
-    assign odd_segment = payload_data[16*lane+9];
-    assign fraction = payload_data[16*lane +: 9];
-    assign even_lower = even_entry[{1'b0, pair}];
+    assign pair = raw_pixel[13:10];
+    assign odd_segment = raw_pixel[9];
+    assign fraction = raw_pixel[8:0];
+    assign even_lower = even_entry[pair];
     assign odd_middle = odd_entry[pair];
-    assign even_upper = even_entry[{1'b0, pair} + 5'd1];
+    assign even_upper = next_even_entry[pair];
     assign lower_entry = odd_segment ? odd_middle : even_lower;
     assign upper_entry = odd_segment ? even_upper : odd_middle;
 
     always_ff @(posedge stage1_clk) begin
-      stage1_base <= lower_entry;
-      stage1_slope <= {1'b0, upper_entry} - {1'b0, lower_entry};
+      stage1_lower <= lower_entry;
+      stage1_upper <= upper_entry;
       stage1_fraction <= fraction;
     end
 
-    // MULTIPLY
-    assign product = $signed(stage1_slope) * $signed({1'b0, stage1_fraction});
-
+    // SUBTRACT
     always_ff @(posedge stage2_clk) begin
-      stage2_base <= stage1_base;
-      stage2_product <= product[25:8];
+      stage2_base <= stage1_lower;
+      stage2_slope <= {1'b0, stage1_upper} - {1'b0, stage1_lower};
+      stage2_fraction <= stage1_fraction;
+    end
+
+    // MULTIPLY
+    assign product = $signed(stage2_slope) * $signed({1'b0, stage2_fraction});
+
+    always_ff @(posedge stage3_clk) begin
+      stage3_base <= stage2_base;
+      stage3_product <= product[25:8];
     end
 
     // ROUND AND ADD
     // (slope * fraction + 256) >> 9 plus the base is ((product >> 8) + 2 * base + 1) >> 1.
-    assign rounded_sum = stage2_product + {1'b0, stage2_base, 1'b1};
+    assign rounded_sum = stage3_product + {1'b0, stage3_base, 1'b1};
 
     always_ff @(posedge output_clk) begin
       output_data[LOG_BITS*lane +: LOG_BITS] <= rounded_sum[16:1];
