@@ -187,7 +187,8 @@ top level reads easily.
        the next point may overwrite
    * - matcher, subpixel
      - ``surface_valid``, ``surface_dy``, ``surface_dx``, ``surface_sum``
-     - the 81 sums of a point, read by index (dy + 4, dx + 4)
+     - the 81 sums of a point, read by index (dy + 4, dx + 4), the sum
+       arriving one cycle after its index
    * - warp, line banks
      - ``bank_read``, ``bank_read_even_address``,
        ``bank_read_odd_address``, ``bank_read_slot``

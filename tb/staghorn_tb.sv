@@ -13,6 +13,8 @@ module staghorn_tb;
   localparam int STALL_LIMIT = 60000;                    // clk_core cycles without a transfer on either stream
   localparam real DISP_PERIOD_NS = 13.468;
   localparam real DISP_PHASE_NS = 5.171;                 // clk_disp start, unrelated to clk_core
+  localparam int HOLD_SLACK = 9;                         // output FIFO entries and the m_axis register
+  localparam int CLEAR_EDGES = 3;                        // clk_disp edges before a core reset clears the display side
 
   // PROGRAM CODES
   localparam int OP_END = 0;
@@ -28,6 +30,9 @@ module staghorn_tb;
   localparam int OP_STALL = 11;
   localparam int OP_LIMIT = 12;
   localparam int OP_WAIT_RELEASE = 13;
+  localparam int OP_HOLD = 14;
+  localparam int OP_PAUSE = 15;
+  localparam int OP_TEST_MODE = 16;
 
   localparam int MODE_WHOLE = 0;
   localparam int MODE_CUT = 1;                           // any prefix, possibly empty
@@ -105,6 +110,8 @@ module staghorn_tb;
   int epoch = 0;
   int r0_watch_frame = -1;
   int unsigned r0_watch_index = 0;
+  int hold_frame = -1;
+  int unsigned hold_index = 0;
 
   // COUNTERS
   longint core_cycles = 0;
@@ -218,6 +225,24 @@ module staghorn_tb;
     end
   end
 
+  // HELD CONFIGURATION
+  // A configuration after the last raster packet may take its header and one
+  // payload beat early. Its second payload beat waits until the previous
+  // frame is all in the output FIFO, so at most HOLD_SLACK beats of that
+  // frame are still to be taken from m_axis.
+  task automatic check_hold();
+    int unsigned left;
+    if (hold_frame < current_frame) left = 0;
+    else if (hold_frame == current_frame) left = frame_length[hold_frame] - current_beat;
+    else left = frame_length[hold_frame];
+    $display("configuration payload beat 2 taken with %0d beats of frame %0d still to come", left, hold_frame);
+    if (left > HOLD_SLACK) begin
+      bench_fail($sformatf("held configuration taken while frame %0d had %0d beats not yet written", hold_frame,
+                           left - HOLD_SLACK));
+    end
+    hold_frame = -1;
+  endtask
+
   // INPUT SIDE ACCOUNTING
   always @(posedge clk_core) begin
     core_cycles = core_cycles + 1;
@@ -233,6 +258,7 @@ module staghorn_tb;
         frame_r0_seen[r0_watch_frame] = 1'b1;
         r0_watch_frame = -1;
       end
+      if (sending && hold_frame >= 0 && sending_index == hold_index + 2) check_hold();
     end
     if ((sending || current_frame < frames_pushed) && core_cycles - last_activity > STALL_LIMIT) begin
       $display("  s_axis_tready %0d, m_axis_tvalid %0d, m_axis_tready %0d", s_axis_tready, m_axis_tvalid, m_axis_tready);
@@ -368,10 +394,9 @@ module staghorn_tb;
   end
 
   // RESET EFFECTS ON THE EXPECTATION
-  // The display side learns of a core reset through a two-flop synchronizer
-  // and clears in the next cycle, so beats taken in the first four clk_disp
-  // edges may still continue the cut frame. The beat offered after them must
-  // be the next one taken.
+  // Beats taken in the first CLEAR_EDGES clk_disp edges after a core reset
+  // may still continue the cut frame. The beat offered after them must be the
+  // next one taken.
   task automatic core_reset_starts();
     epoch++;
     for (int index = current_frame; index < frames_pushed; index++) frame_mode[index] = MODE_CUT;
@@ -380,7 +405,7 @@ module staghorn_tb;
       old_window = 0;
       purge_old_frames();
     end else begin
-      old_window = 4;
+      old_window = CLEAR_EDGES;
     end
   endtask
 
@@ -578,6 +603,15 @@ module staghorn_tb;
           frame_stall_cycles[arguments[0]] = arguments[2];
         end
         OP_LIMIT: cycle_limit = core_cycles + arguments[0];
+        OP_HOLD: begin
+          hold_frame = arguments[0];
+          hold_index = arguments[1];
+        end
+        OP_PAUSE: repeat (arguments[0]) @(negedge clk_core);
+        OP_TEST_MODE: begin
+          test_mode = arguments[0][0];
+          $display("test_mode %0d", test_mode);
+        end
         OP_END: return;
         default: bench_fail($sformatf("unknown program code %0d at line %0d", code, pc));
       endcase

@@ -26,6 +26,9 @@ WAIT_RESET = 10
 STALL = 11
 LIMIT = 12
 WAIT_RELEASE = 13
+HOLD = 14
+PAUSE = 15
+TEST_MODE = 16
 
 WHOLE = 0
 CUT = 1
@@ -38,6 +41,9 @@ TRIGGER_OUTPUT = 2 << 4
 TOGGLE_READY = 1 << 8
 
 MINIMUM_RESET_PS = 54000
+# Core cycles after a frame's first block packet that put the next configuration header in the middle
+# of that point's 81-cycle surface scan. A change of up to 40 cycles in the match latency still cuts the scan.
+FIT_PAUSE = 2366
 NO_ROW = 0xFFFFFFFF
 TABLE = model.example_table()
 
@@ -145,10 +151,12 @@ class FramePair:
 
 
 def garbage(rng, count, old_stream=None):
-    """Beats a source may send before its configuration: stray payload, closed packets, old traffic."""
+    """Beats a source may send before its configuration: stray payload, packets closed or left open, old traffic."""
     beats = [(int(rng.integers(0, 1 << 62)), bool(rng.integers(0, 8) == 0)) for _ in range(count)]
     beats.append((int(rng.integers(0, 1 << 62)), True))
-    beats += [model.header(model.RESERVED), (int(rng.integers(0, 1 << 62)), True)]
+    open_end = bool(rng.integers(0, 2))
+    kind = int(rng.choice([model.BLOCK, model.RASTER, model.RESERVED])) if open_end else model.RESERVED
+    beats += [model.header(kind), (int(rng.integers(0, 1 << 62)), not open_end)]
     if old_stream is not None:
         start = int(rng.integers(20, len(old_stream) // 2))
         end = start + 1 + next(index for index, beat in enumerate(old_stream[start:]) if beat[1])
@@ -201,10 +209,13 @@ class Case:
         self.frames += 1
         return self.frames - 1
 
-    def frame(self, pair, mode=WHOLE):
+    def frame(self, pair, mode=WHOLE, held=False):
+        """Send a frame pair. held: its configuration follows the previous frame's last raster packet."""
         first, _ = self.place(pair.beats)
         row = first_row_index(pair.beats)
         self.expect_frame(pair.expected, pair.width, mode, first + row if row != NO_ROW else NO_ROW, pair.height)
+        if held:
+            self.command(HOLD, self.frames - 2, first)
         self.send(pair.beats)
 
     def write(self):
@@ -343,8 +354,12 @@ def surfaces():
     assert (surface == model.SAD_LIMIT).any() and (surface < model.SAD_LIMIT).any(), surface
     assert abs(shift[0] - 768) <= 128 and abs(shift[1] + 256) <= 128, shift
 
+    # in test mode, with scan off, from a reset that the pins apply directly
+    case.command(TEST_MODE, 1)
+    case.command(RESET, BOTH, MINIMUM_RESET_PS, MINIMUM_RESET_PS)
+    case.command(WAIT_RELEASE)
     case.frame(first)
-    case.frame(second)
+    case.frame(second, held=True)
     case.command(WAIT_OUTPUT)
     case.write()
 
@@ -355,9 +370,10 @@ def backpressure():
     case = Case("backpressure")
     case.command(GAPS, 300)
     case.command(READY, 1, 40, 70)
-    for seed, width, height, offset in ((106, 64, 64, 31000), (107, 96, 64, 34000), (108, 64, 96, 29000)):
+    for ordinal, (seed, width, height, offset) in enumerate(((106, 64, 64, 31000), (107, 96, 64, 34000),
+                                                            (108, 64, 96, 29000))):
         contrast, mask = angiogram(seed, width, height)
-        case.frame(FramePair(contrast, mask, offset))
+        case.frame(FramePair(contrast, mask, offset), held=ordinal > 0)
     case.command(WAIT_OUTPUT)
     case.budget *= 2
     case.write()
@@ -386,7 +402,7 @@ def back_to_back():
             case.command(STALL, ordinal, words - 14, 500)
         if ordinal == 1:
             case.command(STALL, ordinal, words - 4, 500)
-        case.frame(pair)
+        case.frame(pair, held=ordinal > 0)
     case.command(WAIT_OUTPUT)
     case.write()
 
@@ -438,8 +454,13 @@ def borders():
         tied = 0 if axis == "x" else 1
         assert found[tied] == shift[tied] and abs(found[1 - tied] - 256 * other) <= 128, ((gx, gy), found, shift)
 
+    # the first frame is abandoned while its only point is being fitted
+    abandoned = join(packet_list(wide.beats)[:2])
+    assert [frame.status for frame in model.decode_stream(abandoned + outward.beats)] == ["abandoned", "complete"]
+    case.send(abandoned)
+    case.command(PAUSE, FIT_PAUSE)
     case.frame(outward)
-    case.frame(wide)
+    case.frame(wide, held=True)
     case.command(WAIT_OUTPUT)
     case.write()
 
@@ -451,17 +472,20 @@ def malformed():
     rng = np.random.default_rng(115)
     stray = [(0x0123456789ABCDEF, False), (0x00FF00FF00FF00FF, True), (0x1111, False)]
     reserved = [model.header(model.RESERVED), (0x7777, False), (model.header(model.CONFIGURATION)[0], True)]
+    lone = [(model.header(model.RESERVED)[0], True)]
 
-    # frame 0: discard rules inside a frame that must come out whole
+    # frame 0: its configuration header inside an unfinished packet, then discard rules in a frame that must
+    # come out whole
     contrast, mask = angiogram(116, 64, 64)
     packets = packet_list(model.frame_pair_stream(contrast, mask, 33000, TABLE, early_rows="first"))
     configuration, blocks, early, rows = packets[0], packets[1:2] + packets[10:13], packets[2:10], packets[13:]
     short_block = blocks[1][:150] + [(blocks[1][150][0], True)]
+    header_block = [(blocks[3][0][0], True)]
     long_block = blocks[2][:-1] + [(blocks[2][-1][0], False)] + [(0x4242, False)] * 4 + [(0x4343, True)]
     short_row = rows[20][:9] + [(rows[20][9][0], True)]
     long_row = rows[30][:-1] + [(rows[30][-1][0], False), (0x5555, False), (0x6666, True)]
-    first = (stray + reserved + configuration + rows[0] + blocks[0] + stray[:1] + early[0] + short_block + reserved
-             + join(early[1:]) + long_block + rows[1] + blocks[3] + blocks[0] + join(rows[:20]) + short_row
+    first = (stray + reserved[:2] + configuration + rows[0] + blocks[0] + stray[:1] + early[0] + short_block + reserved
+             + join(early[1:]) + long_block + rows[1] + lone + header_block + blocks[0] + join(rows[:20]) + short_row
              + join(rows[21:30]) + stray[:1] + long_row + reserved + join(rows[31:]) + rows[5] + blocks[0])
 
     # frame 1 abandoned in its raster phase, frame 2 in its block phase
@@ -495,6 +519,8 @@ def malformed():
     for frame in frames:
         mode = WHOLE if frame.status == "complete" else CUT
         case.expect_frame(frame.beats, frame.width, mode, NO_ROW, frame.height)
+    start, _ = case.place(stream)
+    case.command(HOLD, 0, start + len(first))
     case.send(stream)
     case.command(WAIT_OUTPUT)
     case.write()
