@@ -336,7 +336,11 @@ Clock tree, power and scan
 - The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1
   vertical straps. The TopMetal1 straps are the block's VDD and VSS pins.
   Metal5 straps cross the SRAMs' Metal4 supply pins (VDD! and VDDARRAY! on
-  VDD, VSS!). Static drop stays within 3% per rail.
+  VDD, VSS!) and join the TopMetal1 straps above them. Over the standard
+  cells the TopMetal1 straps take the Metal1 rails through stacked vias.
+  Metal5 runs parallel to the rails there, so straps on it would only block
+  the stacks beneath them and take tracks from the one layer that crosses
+  the macros. Static drop stays within 3% per rail.
 - There are nine scan chains: 0 to 7 in clk_core, balanced and stitched by
   placement, and 8 in clk_disp. Clock gates are sg13g2_slgcp_1 behind
   ``staghorn_clock_gate`` with test enable scan_en. In test_mode the reset
