@@ -30,7 +30,8 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        64 x 64. The budget is derived for 64 x 64, 256 x 128 and
        1024 x 1024 at both multiplier counts (plan, Cycle budget).
      - ``workload`` (FIGURE lines and the throughput goal), ``narrow``
-       (a 64-pixel-wide frame against its own scaled limit), ``smallest``
+       (a 64-pixel-wide frame against its own scaled limit), ``surfaces``
+       (64 x 64 frames)
    * - R2
      - A display reset alone made the core drop the rest of the frame. When
        both resets are released together the two FIFO-side synchronizers
@@ -41,7 +42,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - Output is dropped only when the FIFO is emptied under a frame whose
        first output beat had already been written, and only until the next
        frame's first beat.
-     - ``reset_both``, ``reset_disp`` (during matching: frame whole; during
+     - ``both_resets``, ``disp_reset`` (during matching: frame whole; during
        the warp: rest dropped, next frame whole)
    * - R3
      - A configuration packet after R(H-1) changes width, offset and table
@@ -64,7 +65,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - The tap selector is driven by registered per-tap select codes that
        keep their names through synthesis; the change rewrites only the
        logic that computes them.
-     - CI check ``scripts/check_select_registers.tcl`` on the synthesized
+     - CI check ``scripts/check_select_registers.sh`` on the synthesized
        netlist
    * - R5
      - The bound of 4.5 pixels on the shift assumed a parabola, which is
@@ -75,7 +76,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - Offset 0 on a border minimum or a zero denominator; the offset is
        within plus or minus 128/256 by construction; ties resolved by rule
        (see S1).
-     - model unit tests in ``model/test_model.py``; bench run ``smallest``
+     - model unit tests in ``model/test_model.py``; bench run ``surfaces``
        (saturated surface, border minimum on each axis, tie)
    * - R6
      - Macro input hold had been budgeted at the fast corner (0.41 ns). At
@@ -97,7 +98,8 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - serious
      - The outline is derived at RTL freeze from the cell area of the first
        routed pass. MULTIPLIERS is chosen on the projected placed count.
-     - ``scripts/check_floorplan.tcl`` (utilization by the plan's
+     - ``scripts/check_floorplan.tcl`` (placed utilization) and
+       ``scripts/check_layout.tcl`` (routed utilization by the plan's
        definition); the first synthesis record in ``runs/``
    * - S1
      - A featureless or saturated block (identical frames, a uniform region
@@ -109,7 +111,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - serious
      - Among equal minima the smallest dx*dx + dy*dy wins, then the first
        in scan order. A flat or saturated surface gives (0, 0).
-     - model unit tests; bench run ``smallest`` (flat region)
+     - model unit tests; bench run ``surfaces`` (flat region)
    * - S2
      - Each reset cleared the FIFO flops of the other, still running, clock
        domain asynchronously. A display reset just before a clk_core edge
@@ -121,7 +123,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        release) and uses it as a synchronous clear. Pointer synchronizers
        have three stages, one more than the reset indicator, so the clear
        arrives first. A beat offered on m_axis stays until taken.
-     - ``reset_core``, ``reset_disp``, ``reset_both`` (reset swept over the
+     - ``core_reset``, ``disp_reset``, ``both_resets`` (reset swept over the
        cycles of a transfer between clocks, AXI stability assertion)
    * - S3
      - After a core reset in mid-packet the controller keeps its pixel beat
@@ -132,7 +134,7 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - Bit 63 marks a header and is clear in every payload beat. After a
        core reset, beats are discarded up to the first configuration
        header.
-     - ``reset_core`` (source keeps its beat and restarts with garbage)
+     - ``core_reset`` (source keeps its beat and restarts with garbage)
    * - S4
      - A core reset alone sends the display a partial frame, although the
        plan promised whole frames. The next beat is the first beat of a
@@ -142,4 +144,4 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        configuration packet in an open frame abandons the output frame,
        possibly in mid-row; tuser always starts a new frame and the display
        pipeline discards a partial one.
-     - ``reset_core`` (partial frame accepted only there, next frame whole)
+     - ``core_reset`` (partial frame accepted only there, next frame whole)
