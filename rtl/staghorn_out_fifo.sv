@@ -36,6 +36,7 @@ module staghorn_out_fifo (
   staghorn_sync u_display_running (
     .clk   (clk),
     .rst_n (rst_n),
+    .clear (1'b0),
     .d     (disp_rst_n),
     .q     (display_running)
   );
@@ -43,6 +44,7 @@ module staghorn_out_fifo (
   staghorn_sync u_core_running (
     .clk   (disp_clk),
     .rst_n (disp_rst_n),
+    .clear (1'b0),
     .d     (rst_n),
     .q     (core_running)
   );
@@ -50,11 +52,20 @@ module staghorn_out_fifo (
   // WRITE SIDE
   logic [POINTER_BITS-1:0] write_binary;
   logic [POINTER_BITS-1:0] write_binary_next;
-  logic [POINTER_BITS-1:0] read_gray_sync [SYNC_STAGES];
   logic [POINTER_BITS-1:0] read_gray_core;
   logic                    write_enable;
 
-  assign read_gray_core = read_gray_sync[SYNC_STAGES-1];
+  staghorn_sync #(
+    .WIDTH  (POINTER_BITS),
+    .STAGES (SYNC_STAGES)
+  ) u_read_pointer_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (!display_running),
+    .d     (read_gray),
+    .q     (read_gray_core)
+  );
+
   assign display_reset = !display_running;
   assign fifo_full = display_reset || write_gray == {~read_gray_core[3:2], read_gray_core[1:0]};
   assign write_enable = beat_push && !fifo_full;
@@ -64,20 +75,10 @@ module staghorn_out_fifo (
     if (!rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
-      for (int stage = 0; stage < SYNC_STAGES; stage++) begin
-        read_gray_sync[stage] <= '0;
-      end
     end else if (!display_running) begin
       write_binary <= '0;
       write_gray <= '0;
-      for (int stage = 0; stage < SYNC_STAGES; stage++) begin
-        read_gray_sync[stage] <= '0;
-      end
     end else begin
-      read_gray_sync[0] <= read_gray;
-      for (int stage = 1; stage < SYNC_STAGES; stage++) begin
-        read_gray_sync[stage] <= read_gray_sync[stage-1];
-      end
       if (write_enable) begin
         write_binary <= write_binary_next;
         write_gray <= write_binary_next ^ (write_binary_next >> 1);
@@ -107,11 +108,20 @@ module staghorn_out_fifo (
   // READ SIDE
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_binary_next;
-  logic [POINTER_BITS-1:0] write_gray_sync [SYNC_STAGES];
   logic [POINTER_BITS-1:0] write_gray_display;
 
+  staghorn_sync #(
+    .WIDTH  (POINTER_BITS),
+    .STAGES (SYNC_STAGES)
+  ) u_write_pointer_sync (
+    .clk   (disp_clk),
+    .rst_n (disp_rst_n),
+    .clear (!core_running),
+    .d     (write_gray),
+    .q     (write_gray_display)
+  );
+
   // Gating by core_running covers the cycle where a pointer that jumped in the core reset reaches the last stage.
-  assign write_gray_display = write_gray_sync[SYNC_STAGES-1];
   assign read_valid = core_running && read_gray != write_gray_display;
   assign read_binary_next = read_binary + 4'd1;
   assign {read_first, read_last, read_data} = entry_data[read_binary[2:0]];
@@ -120,20 +130,10 @@ module staghorn_out_fifo (
     if (!disp_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
-      for (int stage = 0; stage < SYNC_STAGES; stage++) begin
-        write_gray_sync[stage] <= '0;
-      end
     end else if (!core_running) begin
       read_binary <= '0;
       read_gray <= '0;
-      for (int stage = 0; stage < SYNC_STAGES; stage++) begin
-        write_gray_sync[stage] <= '0;
-      end
     end else begin
-      write_gray_sync[0] <= write_gray;
-      for (int stage = 1; stage < SYNC_STAGES; stage++) begin
-        write_gray_sync[stage] <= write_gray_sync[stage-1];
-      end
       if (read_valid && read_ready) begin
         read_binary <= read_binary_next;
         read_gray <= read_binary_next ^ (read_binary_next >> 1);

@@ -32,3 +32,33 @@ reason = "scan flops are swapped in and stitched into nine chains after synthesi
 
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_disp_n"]
+modes = ["func"]
+reason = "reset pins: asserted asynchronously, released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.second_stage", "u_reset_disp.second_stage"]
+reason = "each side of the output FIFO learns of the other domain's reset through a two-flop synchronizer and clears itself synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+stages = 3
+gated_by = ["u_out_fifo.u_display_running.*", "u_out_fifo.u_core_running.*"]
+reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.g_entry*.stored"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written and held until the read pointer passes"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[62]"]
+reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
