@@ -15,7 +15,7 @@ export FLOW_DIR
 export SYNTH_ODB
 SHELL = /bin/bash
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan check-select-registers macro-advance early clean-flow
+.PHONY: ci four-state-sim scan-shift-sim synth floorplan pdn place ci-flow check-floorplan check-select-registers macro-advance early clean-flow
 .DELETE_ON_ERROR:
 
 # SYNTHESIS
@@ -40,11 +40,12 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl
 # PLACEMENT
 place: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/place.png
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/setup.tcl flow/place.tcl flow/merge_ties.tcl flow/scan_stitch.tcl constraints/func.sdc
 	$(RUN) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/4_place.log
 
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/4_place.odb flow/layout_image.py
-	klayout -zz -rd def_file=$(FLOW_DIR)/4_place.def -rd png_file=$@ -r flow/layout_image.py
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/4_%.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	$(RUN) env PICTURE_ODB=$< PICTURE_BOXES=$(FLOW_DIR)/$*_boxes.txt $(OPENROAD) scripts/layout_picture.tcl > $(LOG_DIR)/$*_picture.log 2>&1
+	klayout -zz -rd boxes_file=$(FLOW_DIR)/$*_boxes.txt -rd png_file=$@ -r scripts/layout_picture.py
 
 # CHECKS
 check-select-registers: $(SYNTH_ODB)
@@ -60,6 +61,22 @@ early: $(FLOW_DIR)/4_place.odb
 	$(RUN) signoff run signoff/staghorn.toml --early $(FLOW_DIR)/4_place.odb 2>&1 | tee $(LOG_DIR)/early.log
 
 ci-flow: check-select-registers check-floorplan macro-advance early
+
+# GATE-LEVEL SIMULATION
+four-state-sim: $(SYNTH_ODB)
+	$(RUN) scripts/four_state_sim.sh $(SYNTH_NETLIST) 2>&1 | tee $(LOG_DIR)/four_state_sim.log
+
+scan-shift-sim: $(FLOW_DIR)/4_place.odb
+	$(RUN) scripts/scan_shift_sim.sh 2>&1 | tee $(LOG_DIR)/scan_shift_sim.log
+
+# CONTINUOUS INTEGRATION
+# The model's tests, the bench and its mutants, then the flow through placement with its checks.
+ci:
+	python3 model/test_model.py
+	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
+	$(MAKE) ci-flow
+
+include flow/backend.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -40,6 +40,7 @@ dict for {master cells} $screened {
 # GLOBAL PLACEMENT
 # Timing-driven placement is left off because the scan chains are stitched from its result.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
+source flow/merge_ties.tcl
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
