@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is one run of the flow; the record named beside it says what it
+decided. WNS and TNS are setup at the slow corner, hold the worst of the fast
+and slow corners, in ns. Utilization is standard cells without fill, decap
+and taps plus macros, over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - die (um)
+     - record
+   * - synth-10
+     - 5477006
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 44,776 logic
+     -
+     -
+     - 01-first-synthesis
+   * - synth-5
+     - 5477006
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 40,350 logic
+     -
+     -
+     - 01-first-synthesis
+   * - place-A
+     - 7301c3f
+     - placement
+     - -0.556
+     - -4.078
+     - +0.032
+     - not run
+     - not run
+     - 61,487
+     - 56.0%
+     - 2,600 x 1,733
+     - 02-first-placements
+   * - place-B
+     - 00df249 and the tie merging of 958ec2f
+     - placement
+     - -0.016
+     - -0.034
+     - +0.031
+     - not run
+     - not run
+     - 49,213
+     - 53.5%
+     - 2,600 x 1,733
+     - 02-first-placements
+   * - place-C
+     - 455009d
+     - placement
+     - +0.016
+     - 0
+     - +0.033
+     - not run
+     - not run
+     - 49,160
+     - 50.8%
+     - 2,667 x 1,778
+     - 02-first-placements
