@@ -73,7 +73,7 @@ scan-shift-sim: $(FLOW_DIR)/4_place.odb
 # The model's tests, the bench and its mutants, then the flow through placement with its checks.
 ci:
 	python3 model/test_model.py
-	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
+	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
 	$(MAKE) ci-flow
 
 -include flow/backend.mk
