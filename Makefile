@@ -76,7 +76,7 @@ ci:
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
 	$(MAKE) ci-flow
 
--include flow/backend.mk
+include flow/backend.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,0 +1,65 @@
+export ROUTE_THREADS = 8
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.lyt
+LAYER_MAP = $(FLOW_HOME)/platforms/$(PLATFORM)/sg13g2.map
+
+VIEWS_DIR = $(FLOW_DIR)/views
+STDCELL_GDS = $(FLOW_HOME)/platforms/$(PLATFORM)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach sram,$(SRAMS),$(FLOW_HOME)/platforms/$(PLATFORM)/gds/$(sram).gds)
+TECH_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+            $(ADDITIONAL_LEFS)
+
+.PHONY: cts route finish gds views cts-advance check-layout signoff-full
+
+# CLOCK TREE
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/setup.tcl flow/cts.tcl constraints/func.sdc
+	$(RUN) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/5_cts.log
+
+cts-advance: $(FLOW_DIR)/5_cts.odb
+	$(RUN) env CHECK_ODB=$< CLOCK_TREE_BUILT=1 $(OPENROAD) scripts/macro_clock_advance.tcl 2>&1 | tee $(LOG_DIR)/5_cts_advance.log
+
+# ROUTING
+route: $(FLOW_DIR)/5_route.odb
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_cts.odb flow/setup.tcl flow/route.tcl
+	$(RUN) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+# FILL, FINAL DATABASE AND GDS
+finish gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/5_route.odb flow/setup.tcl flow/finish.tcl
+	$(RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
+
+# The technology file lists the LEFs relative to the DEF's folder, as KLayout reads them from there.
+# The SRAM streams hold empty bit-cell placeholders, which the merge must accept.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEFS) --reference-dir $(FLOW_DIR) --map-files $(LAYER_MAP)
+	$(RUN) env GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(STDCELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
+
+check-layout: $(FLOW_DIR)/6_final.odb
+	$(RUN) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOG_DIR)/check_layout.log
+
+# HAND-OFF VIEWS
+# Each view comes from a session of its own. The Liberty sessions load one corner each, so that
+# no corner's clock-to-output leaks into another's model.
+views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+       $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+	$(RUN) env VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_layout.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef constraints/func.sdc
+	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*.log
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef constraints/%.sdc flow/setup.tcl
+	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*_sdc.log
+
+# SIGN-OFF
+signoff-full: $(FLOW_DIR)/6_final.gds
+	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full 2>&1 | tee $(LOG_DIR)/signoff_full.log
