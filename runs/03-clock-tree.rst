@@ -2,10 +2,11 @@ Clock tree and the macro clock branch
 =====================================
 
 The clock tree stage (``flow/cts.tcl``, ``make cts``) was developed on a
-copy of the placed database of the older RTL (``MULTIPLIERS = 10``, 61,477
-placed cells, setup WNS -0.556 ns at placement). All figures below come
-from that database. Arrivals are the mean of the early and late arrival of
-the rising edge, measured on the placement estimate with propagated clocks.
+copy of placement A (10 multipliers, 61,487 placed cells, setup WNS
+-0.556 ns at placement, see the record of the first placements) and then
+run unchanged on placement C. Arrivals are the mean of the early and late
+arrival of the rising edge, measured on the placement estimate with
+propagated clocks, unless a figure says it comes from global routing.
 
 Register tree
 -------------
@@ -151,26 +152,46 @@ Final figures of the stage
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - insertion, slow
-     - mean, slow
-     - spread, slow
-     - insertion, fast
-     - spread, fast
-   * - clk_core (7,676 registers)
-     - 1.782 to 2.354 ns
-     - 2.177 ns
-     - 0.572 ns
-     - 0.989 to 1.425 ns
-     - 0.435 ns
-   * - clk_disp (90 registers)
-     - 1.142 to 1.471 ns
-     - 1.387 ns
-     - 0.329 ns
-     - 0.631 to 0.854 ns
-     - 0.223 ns
+   * - figure
+     - placement A (run cts-A4)
+     - placement C (run cts-C)
+   * - setup WNS / TNS, slow (ns)
+     - -0.320 / -1.582
+     - -0.023 / -0.045
+   * - hold WNS fast / slow (ns)
+     - +0.030 / +0.044
+     - +0.030 / +0.102
+   * - clk_core insertion, slow (ns)
+     - 1.782 to 2.354, mean 2.177
+     - 1.945 to 2.974, mean 2.232
+   * - clk_core insertion, fast (ns)
+     - 0.989 to 1.425, mean 1.252
+     - 1.048 to 1.856, mean 1.225
+   * - clk_disp insertion, slow (ns)
+     - 1.142 to 1.471, mean 1.387
+     - 1.151 to 1.404, mean 1.333
+   * - macro advance, slow (ns)
+     - 0.30 (bank_o2) to 0.82
+     - 0.46 (bank_o2) to 0.83
+   * - macro advance, fast (ns)
+     - 0.04 (bank_o2) to 0.49
+     - 0.04 (bank_o2) to 0.42
+   * - setup endpoints repaired
+     - 161
+     - 45
+   * - rebuffer cells removed
+     - 286
+     - none found
+   * - hold buffers
+     - 688
+     - 287
+   * - run time, 4 threads
+     - 235 s, 1.0 GB
+     - 148 s, 0.8 GB
 
-The stage takes about 4 minutes on 4 threads (235 s, 1.0 GB).
+On placement C a few clk_core registers arrive 0.6 ns after the rest, so
+the spread is 1.03 ns at the slow corner. We have not yet traced which
+subtree they hang on.
 
 Open points
 -----------

@@ -81,3 +81,15 @@ and taps plus macros, over the core.
      - 50.8%
      - 2,667 x 1,778
      - 02-first-placements
+   * - route-C
+     - b99a353 on place-C
+     - GDS
+     - -1.930 (extracted, nominal RC)
+     - -40.8
+     - -0.243
+     - 0
+     - 0
+     - 52,411
+     - 53%
+     - 2,667 x 1,778
+     - 04-first-route
