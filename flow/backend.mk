@@ -54,10 +54,10 @@ views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
 	$(RUN) env VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_layout.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef constraints/func.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tcl constraints/func.sdc
 	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef constraints/%.sdc flow/setup.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tcl flow/setup.tcl constraints/%.sdc
 	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*_sdc.log
 
 # SIGN-OFF

@@ -107,7 +107,7 @@ foreach macro $macros {
 
 # MACRO BRANCH
 # The column gap above the clock pin is full of result buses, and the keep-out closes it at
-# mid-height: global routing sent a trunk there 860 um west and back, and the macros were then
+# mid-height. Global routing sent a trunk there 860 um west and back, and the macros were then
 # clocked 0.7 ns after their registers. The trunk therefore leaves the gap at the first clear
 # height and runs west to a corridor 40 um west of the line banks, then up along it, with a
 # buffer every 600 um. At the height of each macro's pin face a branch leaves the trunk along the
@@ -261,8 +261,9 @@ foreach branch $branches {
 
 # MACRO ADVANCE
 # Each macro is clocked 0.8 ns ahead of the earlier of its address and capture register groups at
-# the slow corner, which leaves about 0.6 ns at the fast corner. The branch arrives earlier than
-# that, and buffers at the clock pin make up the difference one at a time.
+# the slow corner on the placement estimate, and buffers at the clock pin make up the difference
+# one at a time. Routed, the branch arrives another 0.1 to 0.3 ns earlier. Being mostly wire, it
+# gains less than the tree at the fast corner, where the advance is about half.
 set advance_target 0.8
 set advance_tolerance 0.05
 for {set round 0} {$round < 40} {incr round} {

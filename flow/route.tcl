@@ -43,9 +43,9 @@ set_false_path -setup -from [get_ports scan_en]
 summary 5_global_route
 
 # REPAIR ON THE ROUTED ESTIMATE
-# Nets that global routing takes around the macros carry up to four times their placed
-# capacitance, so slew and setup are repaired once more, then hold. The moved cells are routed
-# again incrementally.
+# Global routing takes the tap selector's select fanout around the line banks, which cost
+# 8.5 ns of setup against the tree stage. Slew and setup are therefore repaired once more, then
+# hold, and the moved cells are routed again incrementally.
 repair_design
 global_route -start_incremental
 detailed_placement

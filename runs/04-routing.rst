@@ -113,12 +113,115 @@ the databases of this run (build/signoff/full):
      - pass
      -
 
-The checks that were still running when this record was written are listed
-in the summary of the run.
+The decks (drc, lvs), gatesim, mutants, power and ir were still running
+when this record was written.
 
 The setup, recovery and slew failures share one cause. The extracted load of
 the long repair-buffer nets is 3.5 to 4 times the placement estimate
-(fanout12815: 0.153 pF estimated, 0.547 pF extracted), and the global-route
-estimate had been repaired to within 0.4 ns. A second route with 30% slew
-and capacitance margins and a 0.2 ns setup margin at global route is run
-``route-C2``.
+(fanout12815: 0.153 pF estimated, 0.547 pF extracted), while the repair at
+global route had brought setup to -0.383 ns on its own estimate.
+
+We then routed the same tree again with 30% slew and capacitance margins and
+a 0.2 ns setup margin for the repair at global route (run route-C2). It
+added twice the buffers and did not help, so the stage keeps the plain
+repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-C
+     - route-C2 (margins)
+   * - buffers from slew repair at global route
+     - 236 on 184 nets
+     - 465 on 358 nets
+   * - global route, after repair: setup WNS / TNS (ns)
+     - -0.383 / -2.216
+     - -0.349 / -0.841
+   * - global route, after repair: hold fast / slow (ns)
+     - +0.031 / +0.183
+     - -0.148 / +0.065
+   * - extracted: setup WNS / TNS, slow (ns)
+     - -1.930 / -40.844
+     - -2.252 / -23.256
+   * - extracted: hold fast / slow (ns)
+     - -0.243 / -0.143
+     - -0.243 / -0.146
+   * - router violations, antenna violations
+     - 0, 0
+     - 0, 0
+
+The worst path of route-C2 shows why margins at global route cannot close
+it. A weak gate (``sg13g2_a221oi_1``) drives 0.151 pF towards a tap register
+of class 3 that placement put far from its select logic, and takes 2.4 ns.
+The remedy is a repair on the extracted parasitics after routing, with an
+incremental route of the changed nets, or placement that keeps each class's
+tap registers beside its select logic. Neither has been run yet.
+
+The clock-pin slew failure has its own cause. Both reset synchronizer flops
+of clk_disp sit at the south edge by their reset pin, 870 um from the FIFO
+registers that share their leaf nets (``clknet_2_0__leaf_clk_disp_regs`` and
+``clknet_2_2__leaf_clk_disp_regs``). A buffer beside such far sinks, added
+after the tree, should cure it. That is not done yet.
+
+Complete sign-off run
+---------------------
+
+A second, complete ``signoff run signoff/staghorn.toml --out
+build/signoff/final`` ran on the same routed database finished in
+``build/flow`` in 44 minutes (eight cores). It ended SIGNOFF FAIL with 25
+checks passed. DRC (2,664 s), LVS, IR drop, antennas, routing, grid,
+placement, gate-level simulation of both netlists, equivalence, the RTL
+comparison, coverage, mutants, power (42.8 mW on the workload) and the
+throughput goal (0.981 of the budget) passed. What failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -2.766 ns (105 endpoints), recovery -0.702 ns (21),
+       hold -0.184 ns fast (5), func and shift
+     - weak fan-out buffers on the column-select codes; reset tree from
+       ``u_reset_core.second_stage``; scan data pins by line-bank address
+       flops
+   * - electrical
+     - 314 pins over slew and 117 over capacitance at the slow corner
+     - the same fan-out buffers, and the line banks' shared write-data nets
+       (A_DIN slew 1.09 ns at the typical corner)
+   * - clocks
+     - 509.6 ps clock slew on 3 pins at the typical corner
+     - the clk_disp reset synchronizer's clock pins
+   * - crossings
+     - 2 crossings unlisted
+     - the merged top bits of the FIFO pointers; listed since, and
+       ``--only crossings`` then passed
+   * - record
+     - no row in ``runs/signoff.csv``
+     - first run; recorded since
+
+Excerpts, slow corner, functional mode::
+
+    Startpoint: u_reset_core.second_stage$_DFF_PN0_
+    Endpoint: u_line_banks.bank_address[50]$_DFFE_PN0P_
+                                           -0.7019   slack (VIOLATED)    (recovery)
+    u_tap_select.tap_column_select[0]$_DFFE_PN0P_/Q to
+    u_tap_select.gen_class[0].taps[14]$_SDFF_PP0_/D         -2.7656 ns    (setup)
+
+Hold, fast corner, both modes::
+
+    Startpoint: u_line_banks.bank_address[43]$_DFFE_PN0P_
+    Endpoint: u_line_banks.gen_bank[3].captured[31]$_DFF_P_
+                                           -0.1838   slack (VIOLATED)
+
+Shift mode setup has 6.55 ns of slack at the slow corner on its worst path
+(the output FIFO into m_axis_tdata).
+
+``scripts/check_layout.tcl`` on the same layout: 52,925 placed cells
+(against the planned 31,000: fails), utilization 53.5% by the plan's
+definition (target 52%, within 2 points: passes), no overflow in any of
+the eight macro channels (passes). Clock arrival over all registers spreads
+1.34 to 3.44 ns at the slow corner and 0.61 to 1.97 ns at the fast corner
+(macros 1.34 to 1.72 and 0.61 to 0.84 ns).

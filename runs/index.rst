@@ -81,15 +81,51 @@ and taps plus macros, over the core.
      - 50.8%
      - 2,667 x 1,778
      - 02-first-placements
+   * - cts-A4
+     - b99a353 on the place-A database
+     - clock tree
+     - -0.320
+     - -1.582
+     - +0.030
+     - not run
+     - not run
+     - 64,137
+     - 58.4%
+     - 2,600 x 1,733
+     - 03-clock-tree
+   * - cts-C
+     - b99a353
+     - clock tree
+     - -0.023
+     - -0.045
+     - +0.030
+     - not run
+     - not run
+     - 52,127
+     - 53.2%
+     - 2,667 x 1,778
+     - 03-clock-tree
    * - route-C
-     - b99a353 on place-C
-     - GDS
-     - -1.930 (extracted, nominal RC)
-     - -40.8
+     - b99a353
+     - routed, GDS, views, sign-off
+     - -1.930 (sign-off -2.766)
+     - -40.844
      - -0.243
      - 0
      - 0
-     - 52,411
-     - 53%
+     - 52,925
+     - 53.5%
      - 2,667 x 1,778
-     - 04-first-route
+     - 04-routing
+   * - route-C2
+     - margins trial, not kept
+     - routed, GDS
+     - -2.252
+     - -23.256
+     - -0.243
+     - 0
+     - 0
+     - 53,141
+     - 53.6%
+     - 2,667 x 1,778
+     - 04-routing
