@@ -9,60 +9,82 @@ of a 32-pixel grid) and a subpixel parabola fit, warps the mask with a
 Catmull-Rom bicubic filter, subtracts it from the contrast frame in the log
 domain and sends the result through an asynchronous FIFO to a second 64-bit
 AXI4-Stream. clk_core runs at 115 MHz, the output side at 74.25 MHz. The
-block is one flat design of about 49,000 placed cells around ten SRAM macros.
+block is one flat design of about 53,000 routed cells around ten SRAM macros.
 
 ![placed layout](doc/images/layout.png)
 
 ## Status
 
-The design is **not signed off**. It is placed on its floorplan at full
-size; clock tree, routing and the full sign-off run are in progress. The
-figures below come from commit 455009d (placement run place-C, bench and
-coverage on the same RTL) unless a row says otherwise. `runs/index.rst`
-lists every run.
+The design is **not signed off**. The first full pass is routed and
+streamed. `signoff run signoff/staghorn.toml` on it (run route-C, commit
+b99a353) ended SIGNOFF FAIL on five checks. Two are mended since: the
+crossings list names the FIFO pointers' merged top bits (`--only crossings`
+passes, commit e346b93) and `runs/signoff.csv` holds the recorded figures.
+Slack, electrical and clock-pin slew stand in `signoff/pending`. DRC, LVS, IR drop, antennas, routing, gate-level
+simulation, equivalence, the RTL comparison, coverage, mutants, power and
+the throughput goal pass. The figures below come from that run unless a row
+says otherwise; `runs/index.rst` lists every run and `runs/04-routing.rst`
+the sign-off in full.
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and the review
   table (`doc/design_review.rst`), including four cases of a second reading.
-- Bit-exact reference model, full RTL, self-checking bench of eleven runs:
-  `signoff run --only lock,design,bench,coverage,mutants` passes.
-- Constraints for both modes; the flow through placement with scan stitching,
-  and `signoff run --early` on the placed database.
+- Bit-exact reference model, full RTL, self-checking bench of eleven runs;
+  CI runs `signoff run --only lock,design,bench,coverage,mutants` and the
+  flow through placement with its checks and `signoff run --early`.
+- Constraints for both modes, the flow from synthesis to GDS and views.
+- Own scripts: the four-state netlist simulation and the scan shift
+  simulation through all nine chains pass (synthesized netlist and placed
+  netlist of commit 455009d).
 
 Open:
-- Clock tree, routing, GDS and the hand-off views, then a whole
-  `make signoff` from a clean checkout. No timing, IR-drop, DRC or LVS
-  figure after placement exists yet.
-- The size: the design places at 49,160 cells against the planned 31,000.
-  The estimate was corrected from the first synthesis (run record
-  01-first-synthesis); the locked ceiling of 62,000 cells holds.
+- Timing closure of the routed layout: setup -2.766 ns, recovery
+  -0.702 ns and hold -0.184 ns at sign-off, with slew and capacitance
+  violations, from wires longer than the estimate that repair used. A
+  scripted repair stage on the routed database is the next step, then RTL
+  changes where it is not enough (column-select codes per row class,
+  write-data flops per bank).
+- The macro clock advance reaches 0.42 to 0.68 ns at the slow corner
+  against about 0.7 ns, and less at the fast corner; the script that
+  measures it estimates wires before propagating clocks and needs fixing.
+- The size: 52,925 routed cells against the planned 31,000. The estimate was
+  corrected from the first synthesis (run record 01-first-synthesis); the
+  locked ceiling of 62,000 cells holds.
+- RTL freeze and the outline derived from the routed pass are not declared.
+  From route-C's cell area (993,348 um2) and 52%, the die would be about
+  2,702 x 1,801 um.
 - One mutant survives in the draw (29 of 30 caught over all modules, 20 of
-  20 in control logic, CI run of commit 455009d): an inverted condition in
-  the shift field (`~last_column` in the logic of `segment_load`) that a
-  wider condition always covers, so it only adds a cycle that the warp
-  never waits for with 5 multipliers. No test at the ports can see it; it
-  is listed here as a known weakness of the bench.
+  20 in control logic): an inverted condition in the shift field
+  (`~last_column` in the logic of `segment_load`) that a wider condition
+  always covers, so it only adds a cycle that the warp never waits for with
+  5 multipliers. No test at the ports can see it; it is listed here as a
+  known weakness of the bench.
+- `make signoff` has not yet run through from a clean checkout; the pass
+  above ran stage by stage in a working tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 115 MHz at 1.08 V, 125 C | setup +0.016 ns placed (ideal clocks) | place-C |
-| hold | met at the fast corner | +0.069 ns fast, +0.033 ns slow, placed | place-C |
-| clk_disp | 74.25 MHz, asynchronous | included in the placed figures above | place-C |
-| modes | func and shift | both SDCs pass `signoff --early` | place-C |
-| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | in both SDCs, `sdc` check passes | place-C |
-| west and east port budgets | 3.5 ns and 6.0 ns | in both SDCs, `sdc` check passes | place-C |
-| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (98.1%) | bench `workload` |
+| clk_core setup | 115 MHz at 1.08 V, 125 C | -2.766 ns (105 endpoints) | route-C sign-off |
+| recovery | met | -0.702 ns (21 endpoints) | route-C sign-off |
+| hold | met at every corner | -0.184 ns fast (5 endpoints) | route-C sign-off |
+| clk_disp | 74.25 MHz, asynchronous | no clk_disp path among the failures | route-C sign-off |
+| modes | func and shift | both timed at slow, typical and fast | route-C sign-off |
+| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | route-C sign-off |
+| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | route-C sign-off |
+| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,520 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | bench `narrow` |
 | outline | 1.5:1, short edges west and east | 2,667 x 1,778 um | place-C |
-| utilization | 52% routed | 50.8% placed | place-C |
+| utilization | 52% routed | 53.5% | route-C, `check_layout.tcl` |
 | keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | place-C, `check_floorplan.tcl` |
-| scan | full scan, 9 chains | 9 chains (971 or 972 flops in clk_core, 90 in clk_disp) | place-C |
-| placed cells | about 31,000 | 49,160 | place-C |
+| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | route-C |
+| static IR drop | 3% per rail | `ir` passes | route-C sign-off |
+| global-route overflow | none in any macro channel | 0 on every layer | route-C |
+| DRC, LVS | clean | both pass | route-C sign-off |
+| scan | full scan, 9 chains | 9 chains, shift simulation passes | place-C |
+| placed cells | about 31,000 | 52,925 | route-C |
+| power | | 42.8 mW on the workload | route-C sign-off |
 | coverage | 90% lines and branches | 98.7% lines, 98.1% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
-| static IR drop | 3% per rail | not measured yet | |
-| global-route overflow | none in any macro channel | not run yet | |
-| DRC, LVS | clean | not run yet | |
 
 ## Documents
 
