@@ -71,7 +71,7 @@ Open:
 | modes | func and shift | both timed at slow, typical and fast | route-C sign-off |
 | uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | route-C sign-off |
 | west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | route-C sign-off |
-| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,520 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
+| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | bench `narrow` |
 | outline | 1.5:1, short edges west and east | 2,667 x 1,778 um | place-C |
 | utilization | 52% routed | 53.5% | route-C, `check_layout.tcl` |
