@@ -77,6 +77,7 @@ ci:
 	$(MAKE) ci-flow
 
 include flow/backend.mk
+include flow/eco.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -129,3 +129,15 @@ and taps plus macros, over the core.
      - 53.6%
      - 2,667 x 1,778
      - 04-routing
+   * - eco-C
+     - flow/eco.tcl on route-C (see record)
+     - routed repair, two rounds, no GDS yet
+     - -0.192 (own extraction, scaled as sign-off)
+     - -0.384
+     - +0.030
+     - 0
+     - 0
+     - 
+     - 
+     - 2,667 x 1,778
+     - 05-eco

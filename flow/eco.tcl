@@ -1,0 +1,219 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+set input $::env(ECO_INPUT)
+read_stage $flow_dir/$input.odb
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 nominal
+
+# EXTRACTION AND FIGURES
+# Sign-off scales the nominal extraction's capacitance by 1.12 at the slow corner and by 0.88 at
+# the fast one, and reads the functional SDC with scan_en held at 0. The figures here follow it,
+# and the flow's own scan_en settings are restored for the repairs after them.
+proc violations {report} {
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "*VIOLATED*" $line]} {
+      dict set pins [lindex $line 0] 1
+    }
+  }
+  close $file
+  return [dict size $pins]
+}
+
+proc read_corners {stage} {
+  global flow_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/${stage}_$corner.spef
+  }
+}
+
+proc extract_corners {stage} {
+  global flow_dir kit_dir
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $flow_dir/$stage.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $flow_dir/$stage.spef > $flow_dir/${stage}_$corner.spef
+  }
+  file delete $flow_dir/$stage.spef
+}
+
+proc extracted_summary {stage} {
+  global report_dir
+  read_sdc constraints/func.sdc
+  report_check_types -max_slew -violators -scenes slow -max_count 100000 -digits 3 > $report_dir/${stage}_slew.rpt
+  report_check_types -max_capacitance -violators -scenes slow -max_count 100000 -digits 3 \
+    > $report_dir/${stage}_capacitance.rpt
+  set file [open $report_dir/${stage}_summary.txt w]
+  foreach channel [list stdout $file] {
+    puts $channel "$stage setup WNS slow: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+    puts $channel "$stage setup TNS slow: [format %.3f [sta::total_negative_slack -max -corner slow]] ns"
+    puts $channel "$stage hold WNS fast:  [format %.3f [sta::worst_slack -min -corner fast]] ns"
+    puts $channel "$stage hold WNS slow:  [format %.3f [sta::worst_slack -min -corner slow]] ns"
+    puts $channel "$stage max slew violations slow:        [violations $report_dir/${stage}_slew.rpt]"
+    puts $channel "$stage max capacitance violations slow: [violations $report_dir/${stage}_capacitance.rpt]"
+  }
+  close $file
+  report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -digits 3 > $report_dir/${stage}_hold.rpt
+  foreach pin [get_pins -of_objects [get_cells u_reset_disp.*] -filter "direction == input"] {
+    report_slews $pin
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# ROUTED PARASITICS
+# Extraction rewrites the routed wires, and detailed_route then stops on them with DRT-1010
+# (non-orthogonal wire). The routed database is therefore extracted in a session of its own.
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_corners $input
+  read_corners $input
+  extracted_summary $input
+  exit
+}
+read_corners $input
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# SNAPSHOT
+# Masters, locations and pin lists before the edits, to find the cells that the repairs add,
+# resize or move, and the nets whose pins change.
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK RESET}} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# RESET_DISP CLOCK
+# The synchronizer flops sit 650 um below the leaf buffers that clock them, on leaf nets shared
+# with the output FIFO. A buffer halfway along each branch splits the wire, once only, so a
+# second round leaves branches that such a buffer already drives.
+set branches [dict create]
+foreach flop [get_cells u_reset_disp.*] {
+  set inst [$block findInst [get_full_name $flop]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    dict lappend branches [$clock_pin getNet] $inst
+  }
+}
+dict for {net flops} $branches {
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match clkbuf_eco_* [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] sum_x sum_y
+  set pins {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    incr sum_x [expr {$x / [llength $flops]}]
+    incr sum_y [expr {$y / [llength $flops]}]
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / 2}]] [ord::dbu_to_microns [expr {$sum_y / 2}]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins -location $location \
+    -buffer_name clkbuf_eco_[$net getId] -net_name clknet_eco_[$net getId]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# The changed nets lose their extracted values and are timed without wire, so slew and
+# capacitance keep a margin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_cells $name]} {
+    continue
+  }
+  if {[lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REROUTE
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK RESET} &&
+      (![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net])} {
+    dict set changed_nets $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO cells: [expr {[llength [$block getInsts]] - [llength $locked]}] unlocked, nets changed: [dict size $changed_nets], wires destroyed: $rerouted"
+
+# ROUTING
+set output $::env(ECO_OUTPUT)
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$output.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_thread_count $::env(NUM_CORES)
+
+# ANTENNAS
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
+  set_thread_count $::env(NUM_CORES)
+}
+check_antennas -report_file $report_dir/${output}_antennas.rpt
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+write_db $flow_dir/$output.odb
+
+extract_corners $output
+read_corners $output
+extracted_summary $output
+report_design_area
