@@ -40,10 +40,14 @@ Closed:
 Open:
 - Timing closure of the routed layout: setup -2.766 ns, recovery
   -0.702 ns and hold -0.184 ns at sign-off, with slew and capacitance
-  violations, from wires longer than the estimate that repair used. A
-  scripted repair stage on the routed database is the next step, then RTL
-  changes where it is not enough (column-select codes per row class,
-  write-data flops per bank).
+  violations, from wires longer than the estimate that repair used. The
+  scripted repair stage on the routed database (`make eco`, run eco-C in
+  `runs/05-eco.rst`) brings setup to -0.192 ns and hold to +0.030 ns on its
+  own extraction, with 92 slew and 11 capacitance violations left (SRAM
+  A_DIN pins behind the shared write-data flops, long tap-select nets). Its
+  result does not yet feed the finish stage, so no GDS or sign-off exists
+  for it. RTL changes may follow where repair is not enough (column-select
+  codes per row class, write-data flops per bank).
 - The macro clock advance reaches 0.42 to 0.68 ns at the slow corner
   against about 0.7 ns, and less at the fast corner; the script that
   measures it estimates wires before propagating clocks and needs fixing.
