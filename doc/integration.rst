@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views of the routed block under
-``build/flow/views/``:
+``build/flow/views/``, and ``make gds`` the layout in ``build/flow/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,12 +18,12 @@ Views
    * - view
      - file
    * - layout
-     - ``staghorn.gds``
+     - ``6_final.gds``
    * - abstract
      - ``staghorn.lef``
    * - timing
-     - ``staghorn_slow.lib``, ``staghorn_typ.lib``, ``staghorn_fast.lib``
-       (one corner written per session)
+     - ``staghorn_slow.lib``, ``staghorn_fast.lib`` (one corner written per
+       session)
    * - netlist
      - ``staghorn.v``
    * - parasitics
@@ -75,10 +75,12 @@ Power
 
 The block's VDD and VSS pins are its TopMetal1 vertical straps. The chip
 connects to them from TopMetal2, which the block does not use. Inside, the
-grid has Metal1 followpins and Metal5 horizontal straps, which also cross
-the SRAMs' Metal4 supply pins (VDD! and VDDARRAY! on VDD, VSS!). The static
-drop inside the block is held within 3% per rail at the workload's power;
-the chip's own grid adds to it.
+Metal1 followpins reach the TopMetal1 straps through stacked vias, and
+Metal5 horizontal straps over the SRAMs cross their Metal4 supply pins
+(VDD! and VDDARRAY! on VDD, VSS!) and join TopMetal1. The static drop inside
+the block is held within 3% per rail at the workload's power (the sign-off
+``ir`` check, fed over all TopMetal1 pin shapes); the chip's own grid adds
+to it.
 
 Clocks and resets
 -----------------
