@@ -258,7 +258,11 @@ tie cells) and 1.444 mm2 of macros (nine 784.48 x 191.34 um and one
 784.48 x 118.78 um), the core is about 4.35 mm2. At 1.5:1 that is a die of
 about 2,600 x 1,733 um with the core 20 um inside it. The outline is fixed
 at RTL freeze from the cell area of the first routed pass. The scripts take
-the die size from one setting and derive every position from it.
+the die size from one setting and derive every position from it. The
+positions below are those of the planned die. The first placement had more
+cell area than planned, so the flow now uses 2,667 x 1,778 um (run record
+02-first-placements), and the first routed pass (993,348 um2 of cells) puts
+the outline for 52% at about 2,702 x 1,801 um.
 
 The SRAMs are 784.48 um wide with every pin on one long edge. Macros block
 Metal1 to Metal4, so signals cross them only on Metal5, which is horizontal,
