@@ -22,8 +22,7 @@ module staghorn_line_banks (
   logic        mask_write;
   logic [2:0]  write_bank;
   logic [8:0]  write_address;
-  logic        write_data_clk;
-  logic [63:0] write_data;
+  logic [63:0] write_data [8];
 
   logic [7:0]  bank_enable;
   logic [7:0]  bank_write;
@@ -38,22 +37,12 @@ module staghorn_line_banks (
   assign write_bank = {mask_row[1:0], mask_word[0]};
   assign write_address = {mask_row[3:2], mask_word[7:1]};
 
-  staghorn_clock_gate u_write_data_gate (
-    .clk       (clk),
-    .enable    (mask_write),
-    .scan_en   (scan_en),
-    .gated_clk (write_data_clk)
-  );
-
-  always_ff @(posedge write_data_clk) begin
-    write_data <= mask_data;
-  end
-
   // PIN REGISTERS AND CAPTURE
   // Bank 2c holds the even words of row class c and bank 2c + 1 the odd words.
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
     logic        selected;
     logic [8:0]  read_address;
+    logic        write_data_clk;
     logic        capture_clk;
     logic [63:0] captured;
 
@@ -79,6 +68,19 @@ module staghorn_line_banks (
       end
     end
 
+    // Each bank has its own write-data register at its pins. One register shared by all eight
+    // banks left the A_DIN pins with up to 1.8 ns of slew once routed.
+    staghorn_clock_gate u_write_data_gate (
+      .clk       (clk),
+      .enable    (selected),
+      .scan_en   (scan_en),
+      .gated_clk (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+      write_data[bank] <= mask_data;
+    end
+
     staghorn_clock_gate u_capture_gate (
       .clk       (clk),
       .enable    (read_pending[bank]),
@@ -100,7 +102,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_data),
+    .write_data (write_data[0]),
     .read_data  (read_data[0])
   );
 
@@ -110,7 +112,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_data),
+    .write_data (write_data[1]),
     .read_data  (read_data[1])
   );
 
@@ -120,7 +122,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_data),
+    .write_data (write_data[2]),
     .read_data  (read_data[2])
   );
 
@@ -130,7 +132,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_data),
+    .write_data (write_data[3]),
     .read_data  (read_data[3])
   );
 
@@ -140,7 +142,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[4]),
     .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (write_data),
+    .write_data (write_data[4]),
     .read_data  (read_data[4])
   );
 
@@ -150,7 +152,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[5]),
     .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (write_data),
+    .write_data (write_data[5]),
     .read_data  (read_data[5])
   );
 
@@ -160,7 +162,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[6]),
     .write      (bank_write[6]),
     .address    (bank_address[6]),
-    .write_data (write_data),
+    .write_data (write_data[6]),
     .read_data  (read_data[6])
   );
 
@@ -170,7 +172,7 @@ module staghorn_line_banks (
     .enable     (bank_enable[7]),
     .write      (bank_write[7]),
     .address    (bank_address[7]),
-    .write_data (write_data),
+    .write_data (write_data[7]),
     .read_data  (read_data[7])
   );
 

@@ -34,8 +34,8 @@ module staghorn_tap_select
   logic        [3:0][1:0] row_class_next;
   logic        [3:0]      row_zero_next;
 
-  logic        [3:0][2:0] tap_column_select;           // pixel 0 to 3 of the even word, 4 to 7 of the odd word
-  logic        [3:0]      tap_column_zero;
+  logic   [3:0][3:0][2:0] tap_column_select;           // per row class: pixel 0 to 3 of the even word, 4 to 7 of the odd word
+  logic        [3:0][3:0] tap_column_zero;             // per row class
   logic        [3:0][1:0] tap_row_class;
   logic        [3:0]      tap_row_zero;
 
@@ -68,17 +68,26 @@ module staghorn_tap_select
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each row class keeps its own copy of the column codes, next to its banks. One shared copy
+  // fanned out to all four classes across the macro columns and missed setup by 2.8 ns once
+  // routed. The keep stops synthesis from merging the equal copies again.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_column_select <= '0;
       tap_column_zero <= '0;
+    end else if (tap_code_load) begin
+      for (int row_class = 0; row_class < 4; row_class++) begin
+        tap_column_select[row_class] <= column_select_next;
+        tap_column_zero[row_class] <= column_zero_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tap_row_class <= '0;
       tap_row_zero <= '0;
     end else begin
-      if (tap_code_load) begin
-        tap_column_select <= column_select_next;
-        tap_column_zero <= column_zero_next;
-      end
       if (tap_column_load) begin
         tap_row_class <= row_class_next;
         tap_row_zero <= row_zero_next;
@@ -97,7 +106,7 @@ module staghorn_tap_select
 
     always_comb begin
       for (int tap = 0; tap < 4; tap++) begin
-        selected[tap] = tap_column_zero[tap] ? 16'd0 : words[16 * tap_column_select[tap] +: 16];
+        selected[tap] = tap_column_zero[row_class][tap] ? 16'd0 : words[16 * tap_column_select[row_class][tap] +: 16];
       end
     end
 
