@@ -63,8 +63,10 @@ early: $(FLOW_DIR)/4_place.odb
 ci-flow: check-select-registers check-floorplan macro-advance early
 
 # GATE-LEVEL SIMULATION
+FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
+
 four-state-sim: $(SYNTH_ODB)
-	$(RUN) scripts/four_state_sim.sh $(SYNTH_NETLIST) 2>&1 | tee $(LOG_DIR)/four_state_sim.log
+	$(RUN) scripts/four_state_sim.sh $(FOUR_STATE_NETLIST) 2>&1 | tee $(LOG_DIR)/four_state_sim.log
 
 scan-shift-sim: $(FLOW_DIR)/4_place.odb
 	$(RUN) scripts/scan_shift_sim.sh 2>&1 | tee $(LOG_DIR)/scan_shift_sim.log

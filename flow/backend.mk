@@ -9,7 +9,7 @@ TECH_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
             $(ADDITIONAL_LEFS)
 
-.PHONY: cts route finish gds views cts-advance check-layout signoff-full
+.PHONY: cts route finish gds views cts-advance routed-advance check-layout signoff signoff-run
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/5_cts.odb
@@ -29,7 +29,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_cts.odb flow/setup.tcl flow/route.tcl
 # FILL, FINAL DATABASE AND GDS
 finish gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/5_route.odb flow/setup.tcl flow/finish.tcl
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/6_eco.odb flow/setup.tcl flow/finish.tcl
 	$(RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout reads them from there.
@@ -44,6 +44,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb
 
 check-layout: $(FLOW_DIR)/6_final.odb
 	$(RUN) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOG_DIR)/check_layout.log
+
+routed-advance: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	$(RUN) env CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_CORNER.spef CLOCK_TREE_BUILT=1 \
+	  $(OPENROAD) scripts/macro_clock_advance.tcl 2>&1 | tee $(LOG_DIR)/6_final_advance.log
 
 # HAND-OFF VIEWS
 # Each view comes from a session of its own. The Liberty sessions load one corner each, so that
@@ -61,5 +65,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tc
 	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*_sdc.log
 
 # SIGN-OFF
-signoff-full: $(FLOW_DIR)/6_final.gds
-	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full 2>&1 | tee $(LOG_DIR)/signoff_full.log
+# From a clean checkout this builds the layout and the views, then runs the sign-off command and
+# the project's own scripts on them. Every check runs, and the target fails if any one failed.
+SIGNOFF_CHECKS = signoff-run check-floorplan check-layout routed-advance scan-shift-sim four-state-sim
+
+signoff: $(FLOW_DIR)/6_final.gds views
+	status=0; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check FOUR_STATE_NETLIST=$(FLOW_DIR)/6_final.v || { echo "FAILED $$check"; status=1; }; \
+	done; exit $$status
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full -j 8 2>&1 | tee $(LOG_DIR)/signoff_full.log

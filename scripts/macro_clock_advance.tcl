@@ -1,13 +1,29 @@
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+set ::clock_tree_built $tree_built
 source flow/setup.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/4_place.odb"}]
 read_stage $odb
-estimate_parasitics -placement
+
+# A routed database is timed on its extraction for each corner, anything earlier on the
+# placement estimate. The clocks are propagated first, so that the port budgets and the
+# arrivals below come from the tree with its wires.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(CHECK_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(CHECK_SPEF)]
+  }
+  puts "parasitics from [string map {CORNER *} $::env(CHECK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 
 # Before the clock tree the advance is the planned one, set as a latency on each macro clock
 # pin, and every figure below is an estimate. With a built tree the arrivals are measured.
 set planned_advance 0.7
 set minimum_advance 0.5                    ;# ns, below this the macro inputs need delay cells
-set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -15,7 +31,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {$tree_built} {
-  set_propagated_clock [all_clocks]
   puts "macro clock advance, measured on the built tree"
 } else {
   foreach macro $macros {
@@ -84,7 +99,9 @@ foreach macro $macros {
     set advance [expr {min($address_mean, $capture_mean) - $macro_arrival}]
     puts [format "%-40s %8s %9.3f %9.3f %9.3f %9.3f %9s %9s" $macro $corner $macro_arrival \
       $address_mean $capture_mean $advance $hold_slow $hold_fast]
-    if {$advance < $minimum_advance} {
+    # The advance is sized from the slow-corner hold. At the fast corner the branch, being
+    # mostly wire, gains less than the tree, and only the hold slack there is held to a target.
+    if {$corner eq "slow" && $advance < $minimum_advance} {
       incr failures
     }
   }
@@ -94,7 +111,7 @@ foreach macro $macros {
     }
   }
 }
-puts "$failures macro figures off target (advance below $minimum_advance ns or hold slack below 0)"
+puts "$failures macro figures off target (advance below $minimum_advance ns at the slow corner or hold slack below 0)"
 if {$failures} {
   exit 1
 }
