@@ -22,7 +22,7 @@ module staghorn_line_banks (
   logic        mask_write;
   logic [2:0]  write_bank;
   logic [8:0]  write_address;
-  logic [63:0] write_data [8];
+  logic [7:0][63:0] write_data;
 
   logic [7:0]  bank_enable;
   logic [7:0]  bank_write;
