@@ -4,7 +4,9 @@ Plan review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported only faults they could show. A second reading of the plan against
-the requirements followed and added four cases (S1 to S4). The plan and the
+the requirements followed and added four cases (S1 to S4). After the first
+routed pass the architecture changed in two places (C1), and that change was
+reviewed in the same way, which added C2 to C4. The plan and the
 interface document carry every fix below. Each row names the bench run or
 layout run that covers it; the run names are the bench's ``+test=`` values.
 
@@ -145,3 +147,44 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        possibly in mid-row; tuser always starts a new frame and the display
        pipeline discards a partial one.
      - ``core_reset`` (partial frame accepted only there, next frame whole)
+   * - C1
+     - First routed pass (run route-C): the column-select codes, shared by
+       the four row classes, fan out across both macro columns, and setup
+       misses by 2.77 ns on them. One write-data register drives the A_DIN
+       pins of all eight line banks, whose slew reaches 1.8 ns against
+       0.595 ns.
+     - serious
+     - Each row class holds its own copy of the column codes, loaded from
+       one set of next-state logic and kept apart in synthesis. Each bank
+       has its own write-data register at its pins. Unpacked, that array
+       became a memory cell in synthesis, so it is packed.
+     - all bench runs; ``scripts/check_select_registers.sh`` (48 column
+       select and 16 zero flops); the second routed pass in ``runs/``
+   * - C2
+     - The 512 A_DIN pins now have their register at the pin. From the SRAM
+       Liberty they need 1.01 to 1.05 ns of hold at the slow corner, which a
+       0.7 ns advance and 0.38 ns of clock-to-output do not cover once OCV
+       is applied, so each may need a delay cell. At one cell a pin the
+       total is about 680 against the planned 760; at the block buffer's
+       rate (99 cells on 64 pins) it is about 960.
+     - moderate
+     - Hold at the macro inputs is repaired only on the built tree, and the
+       delay cells in front of macro inputs are counted on the routed
+       layout against 760.
+     - ``scripts/check_layout.tcl`` (delay-cell count);
+       ``scripts/macro_clock_advance.tcl`` on the routed layout
+   * - C3
+     - The change adds about 40,500 um2 after scan and tree, so the outline
+       derived from route-C (2,702 x 1,801 um) gives about 52.9% instead of
+       52%.
+     - minor
+     - The outline is derived again at RTL freeze from the routed pass of
+       the frozen RTL.
+     - ``scripts/check_layout.tcl`` (utilization); the freeze note in the
+       plan
+   * - C4
+     - ``scripts/check_select_registers.sh`` printed PASS for every register
+       and exited 0 when the netlist was missing.
+     - minor
+     - The script fails when it cannot read the netlist.
+     - the script on a missing file (fails)

@@ -238,9 +238,11 @@ Memory read path
 A 512x64 read takes 6.42 to 6.60 ns from clock to data at the slow corner.
 Of the 8.695 ns period, the setup uncertainty (0.261 ns), the 5% derate on
 the read (0.33 ns) and the capture flop's setup (about 0.15 ns) leave about
-1.3 ns. Each bank's address, enable and write flops drive the macro pins
-directly, and its 64-bit read data goes straight into capture flops beside
-the pins, so the read cycle carries only wire.
+1.3 ns. Each bank's address, enable, write and write-data flops drive the
+macro pins directly, and its 64-bit read data goes straight into capture
+flops beside the pins, so the read cycle carries only wire. The first routed
+pass had one write-data register for all eight banks, and its A_DIN pins
+saw up to 1.8 ns of slew, so each bank now has its own.
 
 Macro input hold at the slow corner is 0.80 to 0.94 ns on A_ADDR and up to
 1.05 ns on A_DIN (0.41 ns at the fast corner). We clock the macros about
@@ -362,6 +364,12 @@ registered select codes (``tap_column_select``, ``tap_column_zero``,
 ``tap_row_class``, ``tap_row_zero``) by name through synthesis, placement
 density around it is kept near 50%, its clock leaves keep free loads, and a
 scan chain runs through it.
+
+The column codes are held in four equal copies, one for each row class,
+which load together from one set of next-state logic. A single copy shared
+by the four classes spread its fan-out over both macro columns and missed
+setup by 2.8 ns in the first routed pass. The change in front of the codes
+is therefore the same size as with one copy.
 
 Verification
 ------------

@@ -68,13 +68,14 @@ Units
        along the row, one shift pair per output pixel
    * - staghorn_line_banks
      - u_line_banks
-     - bank_e0 to bank_e3 and bank_o0 to bank_o3 (512x64 each), address and
-       control registers at the macro pins, 64-bit capture registers,
+     - bank_e0 to bank_e3 and bank_o0 to bank_o3 (512x64 each), address,
+       control and write-data registers at the macro pins, 64-bit capture
+       registers,
        arbitration of mask writes into the warp's free cycles
    * - staghorn_tap_select
      - u_tap_select
-     - registered select codes, column select per row class, row-bank select,
-       out-of-frame taps as zero
+     - registered select codes (column codes copied for each row class),
+       column select per row class, row-bank select, out-of-frame taps as zero
    * - staghorn_warp
      - u_warp
      - tap addressing, phase table, MULTIPLIERS 16x9 multipliers, horizontal

@@ -1,6 +1,6 @@
 # Figures of the routed layout that sign-off does not measure: cell count, utilization by the
-# plan's definition, clock insertion delay and skew over every register and macro clock pin,
-# and global-route overflow in each macro channel.
+# plan's definition, delay cells at the macro inputs, clock insertion delay and skew over every
+# register and macro clock pin, and global-route overflow in each macro channel.
 source flow/setup.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/6_final.odb"}]
 set congestion [expr {[info exists ::env(CHECK_CONGESTION)] ? $::env(CHECK_CONGESTION) : "$report_dir/congestion.rpt"}]
@@ -43,6 +43,49 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
 result [expr {abs($cells - 31000) <= 3100}] "placed cells $cells (planned 31,000, within 10%)"
 result [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization %.1f%% (target 52%%, within 2 points)" $utilization]
+
+# DELAY CELLS AT MACRO INPUTS
+# Hold repair puts delay cells in front of the macro inputs where the clock advance falls short.
+# Each input's driver chain is walked back through buffers and delay cells.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set delay_cells [dict create]
+set chain_buffers [dict create]
+set macro_inputs 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![regexp {^A_(ADDR|DIN|WEN|REN|MEN)} $pin]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    incr macro_inputs
+    set driver [driver_inst $net]
+    while {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_dly* $master]} {
+        dict set delay_cells [$driver getName] 1
+      } elseif {[string match sg13g2_buf_* $master]} {
+        dict set chain_buffers [$driver getName] 1
+      } else {
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set driver [driver_inst [$input getNet]]
+    }
+  }
+}
+result [expr {$macro_inputs > 0}] "macro address, data and control inputs found: $macro_inputs"
+result [expr {[dict size $delay_cells] <= 760}] \
+  "delay cells in front of macro inputs: [dict size $delay_cells] (planned at most 760), buffers there: [dict size $chain_buffers]"
 
 # CLOCK INSERTION AND SKEW
 # The latest arrival of the active edge at each sink, per clock and corner. Macro clock pins
