@@ -24,7 +24,6 @@ module staghorn_tap_select
 
   localparam int ROWS_PER_CYCLE = MULTIPLIERS / 5;
 
-  logic        [11:0]     source_column;
   logic        [11:0]     source_row;
   logic signed [11:0]     frame_width;
   logic signed [11:0]     frame_height;
@@ -33,6 +32,9 @@ module staghorn_tap_select
   logic        [3:0]      column_zero_next;
   logic        [3:0][1:0] row_class_next;
   logic        [3:0]      row_zero_next;
+
+  logic        [3:0][2:0] column_select_pending;
+  logic        [3:0]      column_zero_pending;
 
   logic   [3:0][3:0][2:0] tap_column_select;           // per row class: pixel 0 to 3 of the even word, 4 to 7 of the odd word
   logic        [3:0][3:0] tap_column_zero;             // per row class
@@ -44,7 +46,6 @@ module staghorn_tap_select
   // SOURCE POSITION
   always_ff @(posedge clk) begin
     if (tap_position_load) begin
-      source_column <= tap_source_column;
       source_row <= tap_source_row;
     end
   end
@@ -59,12 +60,24 @@ module staghorn_tap_select
     for (int tap = 0; tap < 4; tap++) begin
       logic signed [11:0] column;
       logic signed [11:0] row;
-      column = signed'(source_column) - 12'sd1 + 12'(tap);
+      column = signed'(tap_source_column) - 12'sd1 + 12'(tap);
       row = signed'(source_row) - 12'sd1 + 12'(tap);
       column_zero_next[tap] = column[11] | (column >= frame_width);
       row_zero_next[tap] = row[11] | (row >= frame_height);
       column_select_next[tap] = column_zero_next[tap] ? 3'd0 : column[2:0];
       row_class_next[tap] = row_zero_next[tap] ? 2'd0 : row[1:0];
+    end
+  end
+
+  // The column codes are computed as the source position arrives and held one stage, so that
+  // the wires out to the row classes start at a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_select_pending <= '0;
+      column_zero_pending <= '0;
+    end else if (tap_position_load) begin
+      column_select_pending <= column_select_next;
+      column_zero_pending <= column_zero_next;
     end
   end
 
@@ -77,8 +90,8 @@ module staghorn_tap_select
       tap_column_zero <= '0;
     end else if (tap_code_load) begin
       for (int row_class = 0; row_class < 4; row_class++) begin
-        tap_column_select[row_class] <= column_select_next;
-        tap_column_zero[row_class] <= column_zero_next;
+        tap_column_select[row_class] <= column_select_pending;
+        tap_column_zero[row_class] <= column_zero_pending;
       end
     end
   end
