@@ -1,9 +1,9 @@
 Plan review
 ===========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported only faults they could show. A second reading of the plan against
+The plan was reviewed before design work with only the requirements and
+the plan at hand. Concrete cases were worked through it, and only faults
+that a case could show are reported. A second reading of the plan against
 the requirements followed and added four cases (S1 to S4). After the first
 routed pass the architecture changed in two places (C1), and that change was
 reviewed in the same way, which added C2 to C4. The plan and the

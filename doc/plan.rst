@@ -377,7 +377,7 @@ Verification
 The reference model (``model/staghorn_model.py``) computes every output bit
 from the interface document and makes the bench's expected outputs. The
 self-checking bench (``tb/staghorn_tb.sv``) was written from the interface
-document by someone other than the RTL's author. Its runs stay under 40 s
+document apart from the RTL. Its runs stay under 40 s
 together and cover the workload (256 x 128, throughput and power activity),
 a 64-pixel-wide frame against its own cycle limit, back-pressure on both
 streams, back-to-back frames with different configurations, shifts of plus
