@@ -245,11 +245,14 @@ pass had one write-data register for all eight banks, and its A_DIN pins
 saw up to 1.8 ns of slew, so each bank now has its own.
 
 Macro input hold at the slow corner is 0.80 to 0.94 ns on A_ADDR and up to
-1.05 ns on A_DIN (0.41 ns at the fast corner). We clock the macros about
-0.7 ns ahead of their address and capture registers. The read path gains the
-advance and the address path, whose setup at the macro is negative, absorbs
-it. Where the advance leaves a hold miss, delay cells go in the rows along
-the pin faces; at most about 760 are needed (12,400 um2).
+1.05 ns on A_DIN (0.41 ns at the fast corner). We planned to clock the
+macros about 0.7 ns ahead of their address and capture registers. The read
+path gains the advance and the address path, whose setup at the macro is
+negative, absorbs it. Where the advance leaves a hold miss, delay cells go in
+the rows along the pin faces; at most about 760 are needed (12,400 um2).
+With a register at every A_DIN pin, the 5% derate on both clock paths and a
+tree target of 0.8 ns, the second pass still took 832 such cells, so the
+tree now aims at 1.0 ns at the slow corner on the placement estimate.
 
 Floorplan
 ---------
@@ -262,9 +265,34 @@ about 2,600 x 1,733 um with the core 20 um inside it. The outline is fixed
 at RTL freeze from the cell area of the first routed pass. The scripts take
 the die size from one setting and derive every position from it. The
 positions below are those of the planned die. The first placement had more
-cell area than planned, so the flow now uses 2,667 x 1,778 um (run record
-02-first-placements), and the first routed pass (993,348 um2 of cells) puts
-the outline for 52% at about 2,702 x 1,801 um.
+cell area than planned, so the first routed pass used 2,667 x 1,778 um (run
+record 02-first-placements). Its 993,348 um2 of cells put the outline for
+52% at 2,702 x 1,801 um, which the second pass used.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ad8ae53. From here an RTL change needs a reason
+from a report, a review or a failing test. The outline is derived from the
+routed cell area of the second pass (run pass-2, commit 2253a6b, whose RTL
+differs from the frozen one only in the tap selector's code registers, four
+flops more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells without fill, decap and taps
+     - 1,043,300 um2 (54,470 cells)
+   * - macros
+     - 1,444,102 um2
+   * - core at 52%
+     - 4,783,465 um2
+   * - die at 1.5:1, core 20 um inside
+     - 2,729 x 1,819 um (4.964 mm2), core 2,689 x 1,779 um
+
+The third pass uses this outline.
 
 The SRAMs are 784.48 um wide with every pin on one long edge. Macros block
 Metal1 to Metal4, so signals cross them only on Metal5, which is horizontal,
@@ -335,8 +363,8 @@ Clock tree, power and scan
 --------------------------
 
 - clk_core enters at the column gap and runs up it to the middle band. The
-  tree clocks every macro about 0.7 ns ahead of its address and capture
-  registers. Hold at every macro input is checked at both corners. The
+  tree clocks every macro about 1.0 ns ahead of its address and capture
+  registers (see the memory read path above). Hold at every macro input is checked at both corners. The
   kit's fanout limit of 8 holds on every net of the tree, and the leaves
   beside staghorn_tap_select keep one free load each for later changes.
 - The grid has Metal1 followpins, Metal5 horizontal straps and TopMetal1

@@ -33,8 +33,8 @@ export SYNTH_HIERARCHICAL = 0
 export NUM_CORES = 4
 
 # FLOORPLAN
-export DIE_WIDTH = 2702
-export DIE_HEIGHT = 1801
+export DIE_WIDTH = 2729
+export DIE_HEIGHT = 1819
 export CORE_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -260,11 +260,13 @@ foreach branch $branches {
 }
 
 # MACRO ADVANCE
-# Each macro is clocked 0.8 ns ahead of the earlier of its address and capture register groups at
+# Each macro is clocked 1.0 ns ahead of the earlier of its address and capture register groups at
 # the slow corner on the placement estimate, and buffers at the clock pin make up the difference
-# one at a time. Routed, the branch arrives another 0.1 to 0.3 ns earlier. Being mostly wire, it
-# gains less than the tree at the fast corner, where the advance is about half.
-set advance_target 0.8
+# one at a time. Being mostly wire, the branch gains less than the tree at the fast corner, where
+# the advance is about half. With 0.8 ns the A_DIN pins, whose registers sit at the pins and
+# need up to 1.05 ns of hold, took 832 delay cells against the planned 760. The address and
+# write-data paths have several ns of setup to give.
+set advance_target 1.0
 set advance_tolerance 0.05
 for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement

@@ -2,7 +2,7 @@ source flow/setup.tcl
 read_stage $flow_dir/3_pdn.odb
 
 # PLANNED MACRO ADVANCE
-# The tree will clock every SRAM about 0.7 ns ahead of its registers. Until it exists, the
+# The tree will clock every SRAM about 1.0 ns ahead of its registers. Until it exists, the
 # repairs see that advance as a latency on the macro clock pins, so that they neither buffer
 # the read paths for a skew that will not exist nor pad the macro inputs for hold.
 set macro_clock_pins {}
@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_clock_pins [get_pins [$inst getName]/A_CLK]
   }
 }
-set_clock_latency -0.7 $macro_clock_pins
+set_clock_latency -1.0 $macro_clock_pins
 
 # IDEAL CLOCK SLEW
 # Before the tree, each clock port drives thousands of pins on one net, and its computed slew

@@ -22,7 +22,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
 
 # Before the clock tree the advance is the planned one, set as a latency on each macro clock
 # pin, and every figure below is an estimate. With a built tree the arrivals are measured.
-set planned_advance 0.7
+set planned_advance 1.0
 set minimum_advance 0.5                    ;# ns, below this the macro inputs need delay cells
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
