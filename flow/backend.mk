@@ -42,6 +42,10 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.odb
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/6_gds.log
 
+# The README's picture is this one, copied to doc/images/layout.png.
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/6_final.gds scripts/routed_picture.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -r scripts/routed_picture.py
+
 check-layout: $(FLOW_DIR)/6_final.odb
 	$(RUN) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOG_DIR)/check_layout.log
 
