@@ -78,5 +78,8 @@ signoff: $(FLOW_DIR)/6_final.gds views
 	  $(MAKE) $$check FOUR_STATE_NETLIST=$(FLOW_DIR)/6_final.v || { echo "FAILED $$check"; status=1; }; \
 	done; exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS =
+
 signoff-run: $(FLOW_DIR)/6_final.gds
-	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full -j 8 2>&1 | tee $(LOG_DIR)/signoff_full.log
+	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff_full.log
