@@ -135,7 +135,11 @@ dict for {net flops} $branches {
 
 # REPAIR ON EXTRACTED WIRES
 # The changed nets lose their extracted values and are timed without wire, so slew and
-# capacitance keep a margin.
+# capacitance keep a margin. For the same reason new buffers are held to the stronger sizes: in
+# run pass-2 a round put sg13g2_buf_1 fan-out buffers on nets that routed to 0.3 to 1.2 pF, with
+# 2 to 7.5 ns of slew. Splitting wires by length (600 um) as well added 1,223 buffers in one
+# round and made setup worse.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -199,8 +203,9 @@ detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 5
 set_thread_count $::env(NUM_CORES)
 
 # ANTENNAS
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 1
+# Run pass-2 kept five antenna nets after one round, so up to three are allowed.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
   set_thread_count $::env(NUM_CORES)

@@ -42,6 +42,26 @@ dict for {master cells} $screened {
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 source flow/merge_ties.tcl
 
+# CHANNEL REGISTERS
+# Row classes 2 and 3 face the north and south channels, which hold their capture registers and
+# column select. The placer pulled the column-select result registers toward the row-bank select
+# in the middle band, so the select gates drove 0.46 to 0.6 pF through the column gap (run
+# pass-3). Each such register goes onto the gate that drives it, so that the long wire starts
+# at the register, and legalization finds it a site nearby.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_tap_select\.gen_class\\?\[[23]\\?\]\.taps} [$inst getName]]} continue
+  set data_pin [$inst findITerm D]
+  if {$data_pin eq "NULL" || [$data_pin getNet] eq "NULL"} continue
+  foreach iterm [[$data_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      incr moved
+    }
+  }
+}
+puts "column-select registers of classes 2 and 3 moved onto their drivers: $moved"
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -45,7 +45,10 @@ summary 5_global_route
 # REPAIR ON THE ROUTED ESTIMATE
 # Global routing takes the tap selector's select fanout around the line banks, which cost
 # 8.5 ns of setup against the tree stage. Slew and setup are therefore repaired once more, then
-# hold, and the moved cells are routed again incrementally.
+# hold, and the moved cells are routed again incrementally. Extracted, the nets behind the new
+# sg13g2_buf_1 and buf_2 buffers carried up to 0.3 pF more than this estimate (runs route-C and
+# pass-2), so new buffers start at sg13g2_buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design
 global_route -start_incremental
 detailed_placement
