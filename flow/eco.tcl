@@ -103,33 +103,33 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# RESET_DISP CLOCK
-# The synchronizer flops sit 650 um below the leaf buffers that clock them, on leaf nets shared
-# with the output FIFO. A buffer halfway along each branch splits the wire, once only, so a
-# second round leaves branches that such a buffer already drives.
+# CLOCK PIN SLEW
+# Some registers hang on tree nets far from their driver: the clk_disp reset synchronizer 650 um
+# below its leaf buffer (run route-C), and column-code copies on an upper tree net 700 um long
+# (run pass-2), with up to 0.75 ns of slew at the slow corner. Registers whose clock pin sees
+# more than 0.18 ns there, which is about the 0.15 ns allowed at typical, get one buffer halfway
+# from their driver for each net. A later round leaves nets that such a buffer already drives.
 set branches [dict create]
-foreach flop [get_cells u_reset_disp.*] {
-  set inst [$block findInst [get_full_name $flop]]
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL"} {
-    dict lappend branches [$clock_pin getNet] $inst
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.18} {
+    dict lappend branches [[sta::sta_to_db_pin $pin] getNet] $pin
   }
 }
-dict for {net flops} $branches {
+puts "clock nets with a register over 0.18 ns of clock slew: [dict size $branches]"
+dict for {net clock_pins} $branches {
   set driver [[$net getFirstOutput] getInst]
   if {[string match clkbuf_eco_* [$driver getName]]} {
     continue
   }
   lassign [$driver getLocation] sum_x sum_y
-  set pins {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    incr sum_x [expr {$x / [llength $flops]}]
-    incr sum_y [expr {$y / [llength $flops]}]
-    lappend pins [get_pins [$inst getName]/CLK]
+  foreach pin $clock_pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr sum_x [expr {$x / [llength $clock_pins]}]
+    incr sum_y [expr {$y / [llength $clock_pins]}]
   }
   set location [list [ord::dbu_to_microns [expr {$sum_x / 2}]] [ord::dbu_to_microns [expr {$sum_y / 2}]]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins -location $location \
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $clock_pins 0]] -load_pins $clock_pins \
+    -location $location \
     -buffer_name clkbuf_eco_[$net getId] -net_name clknet_eco_[$net getId]
 }
 
