@@ -141,3 +141,51 @@ and taps plus macros, over the core.
      - 
      - 2,667 x 1,778
      - 05-eco
+   * - eco-4 trial
+     - 2253a6b with 600 um wire splitting in the repair
+     - one repair round on a copy of pass-2's routed database, not kept
+     - -5.515
+     - -28.394
+     - -0.170
+     - 0
+     - 
+     - 
+     - 
+     - 2,702 x 1,801
+     - 07-third-pass
+   * - pass-2
+     - 2253a6b
+     - make signoff from a clean checkout, complete
+     - -0.885 (sign-off)
+     - -5.868 (11 endpoints)
+     - +0.049
+     - 0
+     - 0
+     - 54,930
+     - 53.3%
+     - 2,702 x 1,801
+     - 06-second-pass
+   * - pass-3
+     - 70a0c4a
+     - make signoff from a clean checkout, complete
+     - -1.973 (sign-off)
+     - -8.458 (21 endpoints)
+     - met
+     - 0
+     - 0
+     - 54,490
+     - 52.2%
+     - 2,729 x 1,819
+     - 07-third-pass
+   * - pass-4
+     - 2bbfb46
+     - stopped in detailed routing for pass-5
+     - -0.476 (global route)
+     - -1.231
+     - -0.276
+     - 0
+     - 
+     - 
+     - 
+     - 2,729 x 1,819
+     - 07-third-pass
