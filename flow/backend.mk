@@ -9,7 +9,7 @@ TECH_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
             $(ADDITIONAL_LEFS)
 
-.PHONY: cts route finish gds views cts-advance routed-advance check-layout signoff signoff-run
+.PHONY: cts route finish gds views cts-advance routed-advance check-layout check-routed-floorplan signoff signoff-run
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/5_cts.odb
@@ -49,6 +49,11 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/6_final.gds scripts/routed_picture.py
 check-layout: $(FLOW_DIR)/6_final.odb
 	$(RUN) $(OPENROAD) scripts/check_layout.tcl 2>&1 | tee $(LOG_DIR)/check_layout.log
 
+# The floorplan and scan targets once more on the routed layout, where the keep-out must also be
+# free of Metal1 to Metal4 wires.
+check-routed-floorplan: $(FLOW_DIR)/6_final.odb
+	$(RUN) env CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_routed_floorplan.log
+
 routed-advance: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	$(RUN) env CHECK_ODB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_CORNER.spef CLOCK_TREE_BUILT=1 \
 	  $(OPENROAD) scripts/macro_clock_advance.tcl 2>&1 | tee $(LOG_DIR)/6_final_advance.log
@@ -71,7 +76,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tc
 # SIGN-OFF
 # From a clean checkout this builds the layout and the views, then runs the sign-off command and
 # the project's own scripts on them. Every check runs, and the target fails if any one failed.
-SIGNOFF_CHECKS = signoff-run check-floorplan check-layout routed-advance scan-shift-sim four-state-sim
+SIGNOFF_CHECKS = signoff-run check-floorplan check-routed-floorplan check-layout routed-advance scan-shift-sim \
+                 four-state-sim
 
 signoff: $(FLOW_DIR)/6_final.gds views
 	status=0; for check in $(SIGNOFF_CHECKS); do \

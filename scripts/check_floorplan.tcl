@@ -24,6 +24,28 @@ proc overlaps {box region} {
                 [um [$box yMax]] > $bottom && [um [$box yMin]] < $top}]
 }
 
+# The routed shapes of a net, each as its layer and box (a via by its bottom layer).
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer $shape]
+    }
+  }
+  return $shapes
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die xMax]]
@@ -44,9 +66,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {([um [$core xMax]] - [um [$core xMin]]) * ([um [$core yMax]] - [um [$core yMin]])}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-result [expr {$utilization <= $target && $utilization >= $target - $placed_window}] \
-  [format "placed utilization %.1f%% (target %.0f%% when routed, placed window %.0f%% to %.0f%%)" \
-    $utilization $target [expr {$target - $placed_window}] $target]
+set routed [expr {[llength [lsearch -all -not [lmap net [$block getNets] {$net getWire}] NULL]] > 0}]
+if {$routed} {
+  puts [format "routed database: utilization %.1f%% is judged by the layout check" $utilization]
+} else {
+  result [expr {$utilization <= $target && $utilization >= $target - $placed_window}] \
+    [format "placed utilization %.1f%% (target %.0f%% when routed, placed window %.0f%% to %.0f%%)" \
+      $utilization $target [expr {$target - $placed_window}] $target]
+}
 
 # KEEP-OUT
 set keep_out [list [expr {2.0 * $die_width / 3.0 - 75.0}] [expr {$die_height / 2.0 - 75.0}] \
@@ -93,11 +120,11 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $low_layers && [overlaps $box $keep_out]} {
-        incr shapes
-      }
+  if {$wire eq "NULL"} continue
+  foreach item [wire_shapes $wire] {
+    lassign $item layer shape
+    if {$layer in $low_layers && [overlaps $shape $keep_out]} {
+      incr shapes
     }
   }
 }
@@ -252,8 +279,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} {
+    foreach item [wire_shapes $wire] {
+      if {[lindex $item 0] eq "TopMetal2"} {
         incr top_metal2
       }
     }
