@@ -34,6 +34,12 @@ Views
 Timing views are written from an SDC without driving cells on the ports, so
 the arcs do not include the port driver.
 
+Outline
+-------
+
+The die is 2,729 x 1,819 um with the core 20 um inside it, fixed at RTL
+freeze (see the plan, section RTL freeze). Long edges face north and south.
+
 Pins
 ----
 
