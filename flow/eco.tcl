@@ -133,6 +133,27 @@ dict for {net clock_pins} $branches {
     -buffer_name clkbuf_eco_[$net getId] -net_name clknet_eco_[$net getId]
 }
 
+# RESET TREES
+# Placement built the reset fan-out trees from sg13g2_buf_1 and buf_2. Routed, their nets
+# carried up to 0.46 pF with 2 to 2.9 ns of slew, and recovery at the column-code copies and
+# line-bank address registers missed by up to 1.5 ns (runs pass-3 and pass-5), which timing repair
+# left alone. Each smaller buffer of a reset tree whose output shows more than 1 ns of slew at
+# the slow corner becomes an sg13g2_buf_8.
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach sync {u_reset_core u_reset_disp} {
+  foreach cell [get_fanout -from [get_pins $sync.second_stage*/Q] -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $output slew_max] > 1.0} {
+      $inst swapMaster $strong_buffer
+      incr upsized
+    }
+  }
+}
+puts "reset tree buffers upsized to sg13g2_buf_8: $upsized"
+
 # REPAIR ON EXTRACTED WIRES
 # The changed nets lose their extracted values and are timed without wire, so slew and
 # capacitance keep a margin. For the same reason new buffers are held to the stronger sizes: in
