@@ -159,10 +159,13 @@ puts "reset tree buffers upsized to sg13g2_buf_8: $upsized"
 # capacitance keep a margin. For the same reason new buffers are held to the stronger sizes: in
 # run pass-2 a round put sg13g2_buf_1 fan-out buffers on nets that routed to 0.3 to 1.2 pF, with
 # 2 to 7.5 ns of slew. Splitting wires by length (600 um) as well added 1,223 buffers in one
-# round and made setup worse.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# round and made setup worse. With only those two held back, the repair took the delay cell
+# sg13g2_dlygate4sd3_1 as its smallest buffer and drove 0.6 pF with it (run pass-4), so delay
+# cells are held back too until hold repair, which needs them.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1
+unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # LEGALIZATION
