@@ -23,4 +23,4 @@ while not layers.at_end():
     layers.next()
 
 view.zoom_fit()
-view.save_image(png_file, 1560, 1040)
+view.save_image(png_file, 1092, 728)

@@ -9,84 +9,102 @@ of a 32-pixel grid) and a subpixel parabola fit, warps the mask with a
 Catmull-Rom bicubic filter, subtracts it from the contrast frame in the log
 domain and sends the result through an asynchronous FIFO to a second 64-bit
 AXI4-Stream. clk_core runs at 115 MHz, the output side at 74.25 MHz. The
-block is one flat design of about 53,000 routed cells around ten SRAM macros.
+block is one flat design of about 54,500 routed cells around ten SRAM macros.
 
-![placed layout](doc/images/layout.png)
+![routed layout, Metal2 to Metal5, run pass-3](doc/images/layout.png)
+
+The picture shows the routed layout of run pass-3: the ten SRAMs in orange,
+Metal5 in red, Metal4 in orange, Metal3 in green and Metal2 in blue. The
+keep-out is the clear square right of centre, crossed only on Metal5.
 
 ## Status
 
-The design is **not signed off**. The first full pass is routed and
-streamed. `signoff run signoff/staghorn.toml` on it (run route-C, commit
-b99a353) ended SIGNOFF FAIL on five checks. Two are mended since: the
-crossings list names the FIFO pointers' merged top bits (`--only crossings`
-passes, commit e346b93) and `runs/signoff.csv` holds the recorded figures.
-Slack, electrical and clock-pin slew stand in `signoff/pending`. DRC, LVS, IR drop, antennas, routing, gate-level
-simulation, equivalence, the RTL comparison, coverage, mutants, power and
-the throughput goal pass. The figures below come from that run unless a row
-says otherwise; `runs/index.rst` lists every run and `runs/04-routing.rst`
-the sign-off in full.
+The design is **not signed off**. `make signoff` has run through from a
+clean checkout twice: run pass-2 (commit 2253a6b) and run pass-3 (commit
+70a0c4a). The figures here come from pass-3 unless a row says otherwise.
+Its verdict was:
+
+    SIGNOFF FAIL staghorn (not signed off): 24 passed; failed: antenna, record;
+    open: slack, clocks, electrical
+
+DRC, LVS, IR drop, grid, routing, crossings, equivalence, gate-level
+simulation, the RTL comparison, coverage, mutants, power and the throughput
+goal pass. Every miss stands in `signoff/pending` with its figure, and the
+run records in `runs/` give the diagnosis of each.
+
+The RTL is frozen at commit ad8ae53. The outline derived from the routed
+cell area of pass-2 is 2,729 x 1,819 um (plan, section RTL freeze), and
+pass-3 used it.
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and the review
-  table (`doc/design_review.rst`), including four cases of a second reading.
-- Bit-exact reference model, full RTL, self-checking bench of eleven runs;
-  CI runs `signoff run --only lock,design,bench,coverage,mutants` and the
-  flow through placement with its checks and `signoff run --early`.
-- Constraints for both modes, the flow from synthesis to GDS and views.
-- Own scripts: the four-state netlist simulation and the scan shift
-  simulation through all nine chains pass (synthesized netlist and placed
-  netlist of commit 455009d).
+  table (`doc/design_review.rst`), including the review of the change made
+  after the first routed pass (C1 to C4).
+- Bit-exact reference model, full RTL, self-checking bench of eleven runs.
+  CI runs the model's tests, `signoff run --only
+  lock,design,bench,coverage,mutants`, and the flow through placement with
+  its checks and `signoff run --early`.
+- Constraints for both modes, and the flow from synthesis through scan,
+  floorplan, grid, placement, clock tree, routing, the scripted repair on the
+  routed database, fill, GDS and views.
+- `make signoff` from a clean checkout, with the sign-off command and the
+  project's scripts.
+- Own scripts on the routed layout of pass-3: the scan shift simulation
+  through all nine chains and the four-state simulation of the final netlist
+  pass; the floorplan check (keep-out free of cells and of Metal1 to Metal4
+  shapes, pin sides, macro orientations, chains, layers) passes; the macro
+  clock advance passes at the slow corner with hold met at both.
+- RTL freeze with the derived outline.
 
 Open:
-- Timing closure of the routed layout: setup -2.766 ns, recovery
-  -0.702 ns and hold -0.184 ns at sign-off, with slew and capacitance
-  violations, from wires longer than the estimate that repair used. The
-  scripted repair stage on the routed database (`make eco`, run eco-C in
-  `runs/05-eco.rst`) brings setup to -0.192 ns and hold to +0.030 ns on its
-  own extraction, with 92 slew and 11 capacitance violations left (SRAM
-  A_DIN pins behind the shared write-data flops, long tap-select nets). Its
-  result does not yet feed the finish stage, so no GDS or sign-off exists
-  for it. RTL changes may follow where repair is not enough (column-select
-  codes per row class, write-data flops per bank).
-- The macro clock advance reaches 0.42 to 0.68 ns at the slow corner
-  against about 0.7 ns, and less at the fast corner; the script that
-  measures it estimates wires before propagating clocks and needs fixing.
-- The size: 52,925 routed cells against the planned 31,000. The estimate was
-  corrected from the first synthesis (run record 01-first-synthesis); the
-  locked ceiling of 62,000 cells holds.
-- RTL freeze and the outline derived from the routed pass are not declared.
-  From route-C's cell area (993,348 um2) and 52%, the die would be about
-  2,702 x 1,801 um.
+- Timing closure. Pass-3 missed setup by 1.973 ns on the class 3
+  column-select gates, which the placer had separated from their registers,
+  and recovery by 1.338 ns through weak reset fan-out buffers, with 22 pins
+  over slew and one register at 175 ps of clock slew. Placement now keeps
+  those registers in their channels, and the routed repair now buffers
+  long clock nets, upsizes the reset trees and uses no small buffers or
+  delay cells outside hold repair. These changes have not yet been through a
+  complete sign-off.
+- Antennas: three nets over the ratio after the repair's one antenna round
+  in pass-3; the repair now allows three rounds.
+- `runs/signoff.csv` still holds route-C's figures, so `record` fails.
+- The size: 54,490 routed cells against the planned 31,000. The estimate
+  was corrected from the first synthesis (run record 01-first-synthesis);
+  the locked ceiling of 62,000 cells holds.
 - One mutant survives in the draw (29 of 30 caught over all modules, 20 of
   20 in control logic): an inverted condition in the shift field
   (`~last_column` in the logic of `segment_load`) that a wider condition
   always covers, so it only adds a cycle that the warp never waits for with
   5 multipliers. No test at the ports can see it; it is listed here as a
   known weakness of the bench.
-- `make signoff` has not yet run through from a clean checkout; the pass
-  above ran stage by stage in a working tree.
+- Weakness found by reasoning: the line banks' `mask_ready` is decoded from
+  the warp's stage state and reaches the unpacker's beat counter in the same
+  cycle, across the die. Pass-2 missed setup by 0.885 ns on that path. The
+  repair closes it only with strong buffers; a registered ready in the line
+  banks would remove it and is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | -2.766 ns (105 endpoints) | route-C sign-off |
-| recovery | met | -0.702 ns (21 endpoints) | route-C sign-off |
-| hold | met at every corner | -0.184 ns fast (5 endpoints) | route-C sign-off |
-| clk_disp | 74.25 MHz, asynchronous | no clk_disp path among the failures | route-C sign-off |
-| modes | func and shift | both timed at slow, typical and fast | route-C sign-off |
-| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | route-C sign-off |
-| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | route-C sign-off |
+| clk_core setup | 115 MHz at 1.08 V, 125 C | -1.973 ns (21 endpoints) | pass-3 sign-off |
+| recovery | met | -1.338 ns (56 endpoints) | pass-3 sign-off |
+| hold | met at every corner | +0.048 ns (fast) | pass-3 sign-off |
+| clk_disp | 74.25 MHz, asynchronous | no clk_disp path among the failures | pass-3 sign-off |
+| modes | func and shift | both timed at slow, typical and fast | pass-3 sign-off |
+| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | pass-3 sign-off |
+| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | pass-3 sign-off |
 | throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | bench `narrow` |
-| outline | 1.5:1, short edges west and east | 2,667 x 1,778 um | place-C |
-| utilization | 52% routed | 53.5% | route-C, `check_layout.tcl` |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | place-C, `check_floorplan.tcl` |
-| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | route-C |
-| static IR drop | 3% per rail | `ir` passes | route-C sign-off |
-| global-route overflow | none in any macro channel | 0 on every layer | route-C |
-| DRC, LVS | clean | both pass | route-C sign-off |
-| scan | full scan, 9 chains | 9 chains, shift simulation passes | place-C |
-| placed cells | about 31,000 | 52,925 | route-C |
-| power | | 42.8 mW on the workload | route-C sign-off |
+| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | pass-3 |
+| utilization | 52% routed | 52.2% | pass-3, `check_layout.tcl` |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | pass-3, `check_floorplan.tcl` on the routed layout |
+| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | pass-3 |
+| static IR drop | 3% per rail | `ir` passes | pass-3 sign-off |
+| global-route overflow | none in any macro channel | 0 on every layer | pass-3 |
+| DRC, LVS | clean | both pass | pass-3 sign-off |
+| scan | full scan, 9 chains | 9 chains, shift simulation passes | pass-3 |
+| placed cells | about 31,000 | 54,490 | pass-3 |
+| macro input delay cells | at most about 760 | 613 | pass-3, `check_layout.tcl` |
+| power | | 44.3 mW on the workload | pass-3 sign-off |
 | coverage | 90% lines and branches | 98.7% lines, 98.1% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
 
@@ -131,11 +149,20 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's unit tests, `signoff run signoff/staghorn.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with the
 floorplan, scan and select-register checks and the macro clock advance, and
-`signoff run --early` on the placed database. It takes about 7 minutes on
+`signoff run --early` on the placed database. It takes about 8 minutes on
 15 cores.
 
     make place          synthesis, floorplan, grid, scan and placement
-    make signoff        the whole flow from a clean checkout, then sign-off
-    make views          GDS, LEF, Liberty, netlist, SPEF and SDC for hand-off
+    make route          clock tree, then global and detailed routing
+    make eco            three rounds of repair on the routed database
+    make gds            fill, final database and GDS
+    make views          LEF, Liberty, netlist, SPEF and SDC for hand-off
+    make signoff        all of the above from a clean checkout, then the
+                        sign-off command and the project's scripts; it fails
+                        if any of them fails (SIGNOFF_FLAGS=--record renews
+                        runs/signoff.csv)
+
+The whole of `make signoff` took 2 h 7 min in run pass-2 (flow stages at 4
+threads, detailed routing at 8, sign-off at 8 jobs).
 
 Build products go to `build/`, which may be a link to a larger disk.
