@@ -72,8 +72,7 @@ rounds. Splitting wires at 600 um in the repair was tried on a copy of
 pass-2's routed database and made setup worse (1,223 buffers in one round,
 -5.5 ns), so it is not used.
 
-A run from commit 2bbfb46 (pass-4) was stopped in detailed routing, once the
-clock-slew repair of commit d4786e4 was ready, and pass-5 started from that
-commit. Pass-4 had confirmed the register move (128 registers moved,
-placement -0.002 ns, clock tree -0.092 ns, global route after repair
--0.476 ns).
+Run pass-4 (commit 2bbfb46) confirmed the register move (128 registers
+moved, placement -0.002 ns, clock tree -0.092 ns, global route after repair
+-0.476 ns) and was stopped after its first repair round, for the reason
+given in the record of the final pass.

@@ -179,13 +179,37 @@ and taps plus macros, over the core.
      - 07-third-pass
    * - pass-4
      - 2bbfb46
-     - stopped in detailed routing for pass-5
-     - -0.476 (global route)
-     - -1.231
-     - -0.276
+     - routed, one repair round, then stopped
+     - -3.047 (repair round 1)
+     - -93.162
+     - +0.022
+     - 0
      - 0
      - 
      - 
+     - 2,729 x 1,819
+     - 08-final-pass
+   * - pass-5
+     - d4786e4
+     - routed, stopped in the first repair round
+     - -1.546 (recovery)
+     - -23.699
+     - -0.021
+     - 0
+     - 0
+     - 
      - 
      - 2,729 x 1,819
-     - 07-third-pass
+     - 08-final-pass
+   * - pass-6
+     - 1fc172f
+     - make signoff from pass-5's routed database, complete
+     - -0.099 (sign-off, recovery; setup +0.245)
+     - -0.198 (2 endpoints)
+     - +0.062
+     - 0
+     - 0
+     - 54,438
+     - 52.2%
+     - 2,729 x 1,819
+     - 08-final-pass

@@ -9,32 +9,35 @@ of a 32-pixel grid) and a subpixel parabola fit, warps the mask with a
 Catmull-Rom bicubic filter, subtracts it from the contrast frame in the log
 domain and sends the result through an asynchronous FIFO to a second 64-bit
 AXI4-Stream. clk_core runs at 115 MHz, the output side at 74.25 MHz. The
-block is one flat design of about 54,500 routed cells around ten SRAM macros.
+block is one flat design of about 54,400 routed cells around ten SRAM macros.
 
-![routed layout, Metal2 to Metal5, run pass-3](doc/images/layout.png)
+![routed layout, Metal2 to Metal5, run pass-6](doc/images/layout.png)
 
-The picture shows the routed layout of run pass-3: the ten SRAMs in orange,
+The picture shows the routed layout of run pass-6: the ten SRAMs in orange,
 Metal5 in red, Metal4 in orange, Metal3 in green and Metal2 in blue. The
 keep-out is the clear square right of centre, crossed only on Metal5.
 
 ## Status
 
 The design is **not signed off**. `make signoff` has run through from a
-clean checkout twice: run pass-2 (commit 2253a6b) and run pass-3 (commit
-70a0c4a). The figures here come from pass-3 unless a row says otherwise.
-Its verdict was:
+clean checkout in runs pass-2 (commit 2253a6b) and pass-3 (commit 70a0c4a),
+and in run pass-6 (commit 1fc172f) from the routed database of pass-5
+(commit d4786e4), whose stages up to routing are the same. The figures here
+come from pass-6 unless a row says otherwise. Its verdict was:
 
-    SIGNOFF FAIL staghorn (not signed off): 24 passed; failed: antenna, record;
-    open: slack, clocks, electrical
+    SIGNOFF FAIL staghorn (not signed off): 24 passed; failed: antenna, clocks;
+    open: slack, electrical
 
-DRC, LVS, IR drop, grid, routing, crossings, equivalence, gate-level
-simulation, the RTL comparison, coverage, mutants, power and the throughput
-goal pass. Every miss stands in `signoff/pending` with its figure, and the
-run records in `runs/` give the diagnosis of each.
+`clocks` failed only because a pending row for clock slew had nothing left
+under it; that row is removed since. Setup and hold are met in both modes at
+every corner. DRC, LVS, IR drop, grid, routing, crossings, equivalence,
+gate-level simulation, the RTL comparison, coverage, mutants, power and the
+throughput goal pass. Every miss stands in `signoff/pending` with its
+figure, and the run records in `runs/` give the diagnosis of each.
 
 The RTL is frozen at commit ad8ae53. The outline derived from the routed
-cell area of pass-2 is 2,729 x 1,819 um (plan, section RTL freeze), and
-pass-3 used it.
+cell area of pass-2 is 2,729 x 1,819 um (plan, section RTL freeze); pass-3
+and pass-6 used it, and pass-6 routed at 52.2%.
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and the review
@@ -47,30 +50,34 @@ Closed:
 - Constraints for both modes, and the flow from synthesis through scan,
   floorplan, grid, placement, clock tree, routing, the scripted repair on the
   routed database, fill, GDS and views.
-- `make signoff` from a clean checkout, with the sign-off command and the
-  project's scripts.
-- Own scripts on the routed layout of pass-3: the scan shift simulation
+- `make signoff` with the sign-off command and the project's scripts.
+- Own scripts on the routed layout of pass-6: the scan shift simulation
   through all nine chains and the four-state simulation of the final netlist
-  pass; the floorplan check (keep-out free of cells and of Metal1 to Metal4
-  shapes, pin sides, macro orientations, chains, layers) passes; the macro
-  clock advance passes at the slow corner with hold met at both.
+  pass; the floorplan check on the placed and the routed layout (keep-out
+  free of cells and of Metal1 to Metal4 shapes, pin sides, macro
+  orientations, chains, layers) passes; the macro clock advance passes at
+  the slow corner with hold met at both; utilization, delay cells at macro
+  inputs and channel overflow pass.
+- Setup and hold at the slow and fast corners in both modes.
 - RTL freeze with the derived outline.
 
 Open:
-- Timing closure. Pass-3 missed setup by 1.973 ns on the class 3
-  column-select gates, which the placer had separated from their registers,
-  and recovery by 1.338 ns through weak reset fan-out buffers, with 22 pins
-  over slew and one register at 175 ps of clock slew. Placement now keeps
-  those registers in their channels, and the routed repair now buffers
-  long clock nets, upsizes the reset trees and uses no small buffers or
-  delay cells outside hold repair. These changes have not yet been through a
-  complete sign-off.
-- Antennas: three nets over the ratio after the repair's one antenna round
-  in pass-3; the repair now allows three rounds.
-- `runs/signoff.csv` still holds route-C's figures, so `record` fails.
-- The size: 54,490 routed cells against the planned 31,000. The estimate
+- Recovery from the core reset pin misses by 0.099 ns on two endpoints. Its
+  6.0 ns budget counts from the mean register clock arrival (about 2.4 ns at
+  the slow corner) inside the 8.695 ns bound, which leaves 0.3 ns for the
+  input buffer and the synchronizer's recovery. A shorter tree is the likely
+  fix and has not been tried.
+- Electrical: 5 pins over slew on two-pin nets from the south channel to the
+  middle band, and 7 over capacitance on class 2 column-select registers and
+  their fan-out buffers. The repair left those nets alone; the cause is not
+  found.
+- Antennas: one net over the ratio (252.5 against 200).
+- The size: 54,438 routed cells against the planned 31,000. The estimate
   was corrected from the first synthesis (run record 01-first-synthesis);
   the locked ceiling of 62,000 cells holds.
+- pass-6 started from pass-5's routed database rather than from an empty
+  build folder; a run of `make signoff` from an empty folder at the final
+  commit has not been made.
 - One mutant survives in the draw (29 of 30 caught over all modules, 20 of
   20 in control logic): an inverted condition in the shift field
   (`~last_column` in the logic of `segment_load`) that a wider condition
@@ -79,34 +86,34 @@ Open:
   known weakness of the bench.
 - Weakness found by reasoning: the line banks' `mask_ready` is decoded from
   the warp's stage state and reaches the unpacker's beat counter in the same
-  cycle, across the die. Pass-2 missed setup by 0.885 ns on that path. The
-  repair closes it only with strong buffers; a registered ready in the line
-  banks would remove it and is not made.
+  cycle, across the die. Pass-2 missed setup by 0.885 ns on that path, and
+  only strong buffers close it now; a registered ready in the line banks
+  would remove it and is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | -1.973 ns (21 endpoints) | pass-3 sign-off |
-| recovery | met | -1.338 ns (56 endpoints) | pass-3 sign-off |
-| hold | met at every corner | +0.048 ns (fast) | pass-3 sign-off |
-| clk_disp | 74.25 MHz, asynchronous | no clk_disp path among the failures | pass-3 sign-off |
-| modes | func and shift | both timed at slow, typical and fast | pass-3 sign-off |
-| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | pass-3 sign-off |
-| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | pass-3 sign-off |
+| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.245 ns | pass-6 sign-off |
+| recovery | met | -0.099 ns (2 endpoints, core reset pin) | pass-6 sign-off |
+| hold | met at every corner | +0.062 ns (fast) | pass-6 sign-off |
+| clk_disp | 74.25 MHz, asynchronous | +4.098 ns setup | pass-6 sign-off |
+| modes | func and shift | both timed at slow, typical and fast | pass-6 sign-off |
+| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | pass-6 sign-off |
+| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | pass-6 sign-off |
 | throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | bench `narrow` |
-| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | pass-3 |
-| utilization | 52% routed | 52.2% | pass-3, `check_layout.tcl` |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | pass-3, `check_floorplan.tcl` on the routed layout |
-| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | pass-3 |
-| static IR drop | 3% per rail | `ir` passes | pass-3 sign-off |
-| global-route overflow | none in any macro channel | 0 on every layer | pass-3 |
-| DRC, LVS | clean | both pass | pass-3 sign-off |
-| scan | full scan, 9 chains | 9 chains, shift simulation passes | pass-3 |
-| placed cells | about 31,000 | 54,490 | pass-3 |
-| macro input delay cells | at most about 760 | 613 | pass-3, `check_layout.tcl` |
-| power | | 44.3 mW on the workload | pass-3 sign-off |
-| coverage | 90% lines and branches | 98.7% lines, 98.1% branches | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff `mutants` |
+| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | pass-6 |
+| utilization | 52% routed | 52.2% | pass-6, `check_layout.tcl` |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | pass-6, `check_floorplan.tcl` on the routed layout |
+| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | pass-6 |
+| static IR drop | 3% per rail | `ir` passes | pass-6 sign-off |
+| global-route overflow | none in any macro channel | 0 on every layer | pass-5 routing, `check_layout.tcl` |
+| DRC, LVS | clean | both pass | pass-6 sign-off |
+| scan | full scan, 9 chains | 9 chains, shift simulation passes | pass-6 |
+| placed cells | about 31,000 | 54,438 | pass-6 |
+| macro input delay cells | at most about 760 | 611 | pass-6, `check_layout.tcl` |
+| power | | 44.3 mW on the workload | pass-6 sign-off |
+| coverage | 90% lines and branches | `coverage` passes | pass-6 sign-off |
+| mutants | 26 of 30, 14 of 20 | `mutants` passes, one survivor (18) | pass-6 sign-off |
 
 ## Documents
 
