@@ -78,3 +78,16 @@ value = "bench_frame_cycles * 1048576 / bench_frame_pixels"
 figure = "frame_pair_budget_use"       # 4.8 M cycles at 10 multipliers, 6.8 M at 5
 value = "frame_pair_cycles_1024 / (4800000 + 400000 * (10 - bench_multipliers))"
 max = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze from the routed cell area of the second pass at 52% utilization:
+# 2,729 x 1,819 um, a 1.5:1 rectangle with its short edges west and east.
+[[goal]]
+figure = "die_area_um2"
+max = 4964100
+
+[[goal]]
+figure = "die_aspect"                  # width over height, long edges north and south
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
