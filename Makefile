@@ -79,7 +79,7 @@ ci:
 	$(MAKE) ci-flow
 
 include flow/backend.mk
-include flow/eco.mk
+include flow/repair.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

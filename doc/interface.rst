@@ -309,14 +309,58 @@ The Catmull-Rom weights of phase ``t`` (0 to 31) are 9-bit magnitudes in
     m1(t) = 256 + m0(t) + m3(t) - m2(t)
 
 The taps are the mask log pixels ``M(y0 - 1 + k, x0 - 1 + j)`` for j, k = 0 to
-3. A tap outside the frame (row outside 0 to H-1 or column outside 0 to W-1)
-reads 0. Each tap row is filtered horizontally with the weights of ``px``,
+3. In the base revision a tap outside the frame (row outside 0 to H-1 or
+column outside 0 to W-1) reads 0. The edge-replication revision is given
+below. Each tap row is filtered horizontally with the weights of ``px``,
 and the four results vertically with those of ``py``::
 
     h[k] = clamp((-m0 M(k,0) + m1 M(k,1) + m2 M(k,2) - m3 M(k,3) + 128) >> 8, 0, 65535)
     m    = clamp((-m0 h[0]   + m1 h[1]   + m2 h[2]   - m3 h[3]   + 128) >> 8, 0, 65535)
 
 Here ``M(k, j)`` stands for the tap of row ``k`` and column ``j``.
+
+Edge replication (revision staghorn_eco)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision, staghorn_eco, reads every tap from inside the frame. A tap
+row ``r = y0 - 1 + k`` and tap column ``c = x0 - 1 + j`` are each clamped to
+the frame, and the tap is the mask log pixel at the clamped position::
+
+    r' = min(max(r, 0), H - 1)
+    c' = min(max(c, 0), W - 1)
+    M(k, j) = mask log pixel (r', c')
+
+Since a shift is at most 4.5 pixels in each axis, x0 lies between -5 and
+W + 3 and y0 between -5 and H + 3, so tap columns run from -6 to W + 5 and
+tap rows from -6 to H + 5. The clamp gives the nearest edge pixel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap position
+     - pixel read
+   * - c < 0, row inside
+     - column 0 of row r (west edge)
+   * - c > W - 1, row inside
+     - column W - 1 of row r (east edge)
+   * - r < 0, column inside
+     - row 0 at column c (north edge, the first raster row)
+   * - r > H - 1, column inside
+     - row H - 1 at column c (south edge, the last raster row)
+   * - r < 0 and c < 0
+     - pixel (0, 0)
+   * - r < 0 and c > W - 1
+     - pixel (0, W - 1)
+   * - r > H - 1 and c < 0
+     - pixel (H - 1, 0)
+   * - r > H - 1 and c > W - 1
+     - pixel (H - 1, W - 1)
+
+Rows and columns are clamped independently, so a tap beyond a corner reads
+the corner pixel. A tap inside the frame reads the same pixel as in the base
+revision, and nothing else at the ports differs between the revisions: the
+packets, the shift field, the filter, the output format, the resets and the
+cycle counts are the same.
 
 Output
 ~~~~~~

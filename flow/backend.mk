@@ -29,7 +29,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_cts.odb flow/setup.tcl flow/route.tcl
 # FILL, FINAL DATABASE AND GDS
 finish gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/6_eco.odb flow/setup.tcl flow/finish.tcl
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def &: $(FLOW_DIR)/6_repair.odb flow/setup.tcl flow/finish.tcl
 	$(RUN) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout reads them from there.

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-read_stage $flow_dir/6_eco.odb
+read_stage $flow_dir/6_repair.odb
 set block [ord::get_db_block]
 
 # FILL

@@ -264,6 +264,7 @@ module staghorn
 
   // LINE BANKS AND TAP SELECT
   logic                              bank_read;
+  logic                              bank_read_next;
   logic [6:0]                        bank_read_even_address;
   logic [6:0]                        bank_read_odd_address;
   logic [7:0]                        bank_read_slot;
@@ -287,6 +288,7 @@ module staghorn
     .mask_row               (mask_row),
     .mask_word              (mask_word),
     .bank_read              (bank_read),
+    .bank_read_next         (bank_read_next),
     .bank_read_even_address (bank_read_even_address),
     .bank_read_odd_address  (bank_read_odd_address),
     .bank_read_slot         (bank_read_slot),
@@ -342,6 +344,7 @@ module staghorn
     .fifo_full              (fifo_full),
     .display_reset          (display_reset),
     .bank_read              (bank_read),
+    .bank_read_next         (bank_read_next),
     .bank_read_even_address (bank_read_even_address),
     .bank_read_odd_address  (bank_read_odd_address),
     .bank_read_slot         (bank_read_slot),

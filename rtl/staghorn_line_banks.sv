@@ -13,6 +13,7 @@ module staghorn_line_banks (
 
   // WARP READS
   input  logic         bank_read,
+  input  logic         bank_read_next,
   input  logic [6:0]   bank_read_even_address,
   input  logic [6:0]   bank_read_odd_address,
   input  logic [7:0]   bank_read_slot,               // ring slot of each row class
@@ -20,6 +21,7 @@ module staghorn_line_banks (
 );
 
   logic        mask_write;
+  logic        write_blocked;
   logic [2:0]  write_bank;
   logic [8:0]  write_address;
   logic [7:0][63:0] write_data;
@@ -31,9 +33,19 @@ module staghorn_line_banks (
   logic [7:0]  read_pending;
 
   // WRITE ARBITRATION
-  // Reads take every cycle they ask for, so a mask word waits for the next free one.
-  assign mask_ready = ~bank_read;
-  assign mask_write = mask_valid & ~bank_read;
+  // Reads take every cycle they ask for, so a mask word waits for the next free one. The ready
+  // goes across the die to the unpacker's beat counter, so it comes from a register of its own,
+  // loaded a cycle early from the warp's next read, and not from bank_read and its fanout.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_blocked <= 1'b0;
+    end else begin
+      write_blocked <= bank_read_next;
+    end
+  end
+
+  assign mask_ready = ~write_blocked;
+  assign mask_write = mask_valid & ~write_blocked;
   assign write_bank = {mask_row[1:0], mask_word[0]};
   assign write_address = {mask_row[3:2], mask_word[7:1]};
 

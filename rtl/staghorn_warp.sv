@@ -35,6 +35,7 @@ module staghorn_warp
 
   // LINE BANK READS
   output logic                              bank_read,
+  output logic                              bank_read_next,               // bank_read of the next cycle
   output logic [6:0]                        bank_read_even_address,
   output logic [6:0]                        bank_read_odd_address,
   output logic [7:0]                        bank_read_slot,
@@ -211,6 +212,9 @@ module staghorn_warp
 
   // STAGE STROBES
   assign bank_read = stage_first[0];
+
+  // An issued pixel enters stage 0 in phase 0, and no other transition leads to phase 0 there.
+  assign bank_read_next = issue & ~flush;
   assign tap_position_load = stage_first[1];
   assign tap_code_load = stage_first[2];
   assign tap_column_load = stage_first[3];

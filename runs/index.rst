@@ -129,8 +129,8 @@ and taps plus macros, over the core.
      - 53.6%
      - 2,667 x 1,778
      - 04-routing
-   * - eco-C
-     - flow/eco.tcl on route-C (see record)
+   * - repair-C
+     - flow/repair.tcl on route-C (see record)
      - routed repair, two rounds, no GDS yet
      - -0.192 (own extraction, scaled as sign-off)
      - -0.384
@@ -140,8 +140,8 @@ and taps plus macros, over the core.
      - 
      - 
      - 2,667 x 1,778
-     - 05-eco
-   * - eco-4 trial
+     - 05-repair
+   * - repair-4 trial
      - 2253a6b with 600 um wire splitting in the repair
      - one repair round on a copy of pass-2's routed database, not kept
      - -5.515

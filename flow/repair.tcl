@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
-set input $::env(ECO_INPUT)
+set input $::env(REPAIR_INPUT)
 read_stage $flow_dir/$input.odb
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 nominal
@@ -68,7 +68,7 @@ proc extracted_summary {stage} {
 # ROUTED PARASITICS
 # Extraction rewrites the routed wires, and detailed_route then stops on them with DRT-1010
 # (non-orthogonal wire). The routed database is therefore extracted in a session of its own.
-if {$::env(ECO_STEP) eq "extract"} {
+if {$::env(REPAIR_STEP) eq "extract"} {
   extract_corners $input
   read_corners $input
   extracted_summary $input
@@ -118,7 +118,7 @@ foreach pin [sta::all_registers -clock_pins] {
 puts "clock nets with a register over 0.18 ns of clock slew: [dict size $branches]"
 dict for {net clock_pins} $branches {
   set driver [[$net getFirstOutput] getInst]
-  if {[string match clkbuf_eco_* [$driver getName]]} {
+  if {[string match clkbuf_repair_* [$driver getName]]} {
     continue
   }
   lassign [$driver getLocation] sum_x sum_y
@@ -130,7 +130,7 @@ dict for {net clock_pins} $branches {
   set location [list [ord::dbu_to_microns [expr {$sum_x / 2}]] [ord::dbu_to_microns [expr {$sum_y / 2}]]]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [lindex $clock_pins 0]] -load_pins $clock_pins \
     -location $location \
-    -buffer_name clkbuf_eco_[$net getId] -net_name clknet_eco_[$net getId]
+    -buffer_name clkbuf_repair_[$net getId] -net_name clknet_repair_[$net getId]
 }
 
 # RESET TREES
@@ -217,10 +217,10 @@ dict for {name net} $changed_nets {
     incr rerouted
   }
 }
-puts "ECO cells: [expr {[llength [$block getInsts]] - [llength $locked]}] unlocked, nets changed: [dict size $changed_nets], wires destroyed: $rerouted"
+puts "Repair cells: [expr {[llength [$block getInsts]] - [llength $locked]}] unlocked, nets changed: [dict size $changed_nets], wires destroyed: $rerouted"
 
 # ROUTING
-set output $::env(ECO_OUTPUT)
+set output $::env(REPAIR_OUTPUT)
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$output.rpt
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 5 -verbose 1

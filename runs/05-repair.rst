@@ -1,29 +1,29 @@
-Routed repair (ECO)
-===================
+Routed repair
+=============
 
 The first sign-off of run route-C failed on setup, recovery, hold, slew,
 capacitance and clock slew, all on wires that global routing had
 underestimated. We repair the routed database with a scripted stage
-instead of routing again. ``make eco`` (rules in ``flow/eco.mk``) runs
-``flow/eco.tcl`` in three sessions:
+instead of routing again. ``make repair`` (rules in ``flow/repair.mk``) runs
+``flow/repair.tcl`` in three sessions:
 
-- ``ECO_STEP=extract`` extracts ``5_route.odb`` and writes
+- ``REPAIR_STEP=extract`` extracts ``5_route.odb`` and writes
   ``5_route_slow.spef`` and ``5_route_fast.spef``, with the figures before
   repair.
-- ``ECO_STEP=repair`` round 1 reads them, repairs, routes the changed
-  nets, fills, writes ``6_eco_1.odb`` and extracts it.
-- Round 2 does the same from ``6_eco_1.odb`` and its extraction, and
-  writes ``6_eco.odb``.
+- ``REPAIR_STEP=repair`` round 1 reads them, repairs, routes the changed
+  nets, fills, writes ``6_repair_1.odb`` and extracts it.
+- Round 2 does the same from ``6_repair_1.odb`` and its extraction, and
+  writes ``6_repair.odb``.
 
-Run eco-C below was made on a copy of the route-C folder::
+Run repair-C below was made on a copy of the route-C folder::
 
-  cp -r build/flow build/eco
-  make -f Makefile -f flow/eco.mk eco FLOW_DIR=build/eco -o build/eco/5_route.odb
+  cp -r build/flow build/repair
+  make -f Makefile -f flow/repair.mk repair FLOW_DIR=build/repair -o build/repair/5_route.odb
 
 The ``-o`` keeps make from routing the copy again. Repair ran at 4 threads and
 detailed routing at 8. Round 1 ran as a one-round version of the script,
 without the antenna step, and its outputs were renamed to those of round 1.
-Round 2 then ran with ``-o build/eco/6_eco_1.odb`` as well.
+Round 2 then ran with ``-o build/repair/6_repair_1.odb`` as well.
 
 Diagnosis
 ---------
@@ -84,10 +84,10 @@ at the slow corner.
 .. list-table::
    :header-rows: 1
 
-   * - run eco-C
+   * - run repair-C
      - before (5_route)
-     - round 1 (6_eco_1)
-     - round 2 (6_eco)
+     - round 1 (6_repair_1)
+     - round 2 (6_repair)
    * - setup WNS slow (ns)
      - -2.865
      - -1.690
@@ -148,14 +148,14 @@ What is left
 - Capacitance is over on 10 SRAM A_DOUT pins (limit 0.064 pF, by up to 9
   fF) and on one fan-out buffer.
 - Round 2 of this run put a second clock buffer on each ``u_reset_disp``
-  branch, so ``6_eco.odb`` has two buffers in series there. The script now
+  branch, so ``6_repair.odb`` has two buffers in series there. The script now
   skips a branch that such a buffer already drives. A dry run of that step
-  inserted both buffers on ``5_route.odb`` and none on ``6_eco_1.odb``, but
+  inserted both buffers on ``5_route.odb`` and none on ``6_repair_1.odb``, but
   the stage has not been run again with it.
 - Three antenna nets are left (net12948, u_tap_select.tap_column_select[6],
   net17553).
 - Clock slew was read only at the slow corner, and the shift mode was not
-  timed. Sign-off has not been run on ``6_eco.odb``.
+  timed. Sign-off has not been run on ``6_repair.odb``.
 - The finish stage still reads ``5_route.odb``, and the Makefile does not
-  yet include ``flow/eco.mk``, so no GDS has been written from the
+  yet include ``flow/repair.mk``, so no GDS has been written from the
   repaired database.

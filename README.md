@@ -161,7 +161,7 @@ floorplan, scan and select-register checks and the macro clock advance, and
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
-    make eco            three rounds of repair on the routed database
+    make repair         three rounds of repair on the routed database
     make gds            fill, final database and GDS
     make views          LEF, Liberty, netlist, SPEF and SDC for hand-off
     make signoff        all of the above from a clean checkout, then the
