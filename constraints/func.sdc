@@ -84,11 +84,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_disp]
 set_false_path -hold -from [get_clocks clk_disp] -to [get_clocks clk_core]
 
 # RESETS
-# The reset pins assert asynchronously and are released through the reset synchronizers,
-# so their paths get the crossing bound in place of a clocked check.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_core_n rst_disp_n}]
-# An asynchronous reset has no hold relation to either clock.
-set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
+# The reset pins are timed as clocked inputs of their domain's reset synchronizer, with the
+# 6.0 ns budget above counted from the mean clock arrival. Recovery and removal at the
+# synchronizer are checked against that same clock, so the tree's latency counts at launch
+# and at capture alike, and hold repair meets removal.
 
 # SCAN PORTS
 # The scan ports carry data only in shift mode, where scan_en selects the SCD pins. In this

@@ -170,8 +170,8 @@ multipliers and 40,350 with 5 (flat, slow corner, buffers and ties aside).
 Quick syntheses of single units put the difference mainly in the unpacker
 (8,700 cells, since each of its four lanes carries a 33-entry lookup and a
 17 x 9 multiply), the shift field (2,800) and the warp. We keep the function
-and correct the estimate: about 40,000 logic cells and 48,000 to 50,000
-placed cells with 5 multipliers. The run records give the figures.
+and correct the estimate from that synthesis, as derived below. The run
+records give the figures.
 
 ``MULTIPLIERS`` in ``staghorn_pkg`` is 10 or 5. A bicubic pixel takes 20
 products (16 horizontal, 4 vertical). With 10, eight multipliers do two tap
@@ -182,6 +182,12 @@ the first synthesis as the one whose projected placed count lies nearer
 about 207 tie cells for each macro's fixed pins. It gave 53,600 to 55,800
 cells with 10 and 48,500 to 50,500 with 5, so ``MULTIPLIERS`` is 5 and a
 pixel takes 4 cycles.
+
+The corrected placed-cell estimate is the top of that range, 50,500 cells
+(40,350 logic cells x 1.20 + 10 x 207 tie cells). The layout check holds
+the placed count to it within 10%, that is 45,450 to 55,550 cells. The
+specification's estimate of 31,000 stays in the README beside the measured
+count, and its ceiling of 62,000 cells stays as it is.
 
 Cycle budget
 ------------

@@ -41,7 +41,8 @@ set core [$block getCoreArea]
 set core_area [expr {([um [$core xMax]] - [um [$core xMin]]) * ([um [$core yMax]] - [um [$core yMin]])}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
-result [expr {abs($cells - 31000) <= 3100}] "placed cells $cells (planned 31,000, within 10%)"
+# Corrected estimate of the implementation plan (Units and sizes)
+result [expr {abs($cells - 50500) <= 5050}] "placed cells $cells (corrected estimate 50,500, within 10%)"
 result [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization %.1f%% (target 52%%, within 2 points)" $utilization]
 
 # DELAY CELLS AT MACRO INPUTS
