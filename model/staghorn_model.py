@@ -344,13 +344,24 @@ def _filter(taps, weights):
     return np.clip((total + 128) >> 8, 0, PIXEL_LIMIT)
 
 
-def warp(mask, shift_x, shift_y):
+EDGES = ("zero", "replicate")
+
+
+def _check_edge(edge):
+    if edge not in EDGES:
+        raise ValueError("edge is zero or replicate")
+
+
+def warp(mask, shift_x, shift_y, edge="zero"):
     """Warped mask m of every output pixel.
 
     mask is the H x W log mask frame, shift_x and shift_y the (H, W) shift
-    field in 1/256 pixel. Taps outside the frame read 0. Returns an int64
-    array of shape (H, W).
+    field in 1/256 pixel. A tap outside the frame reads 0 with edge "zero"
+    (the base revision) and the nearest edge pixel with edge "replicate"
+    (staghorn_eco), its row and column each clamped to the frame. Returns
+    an int64 array of shape (H, W).
     """
+    _check_edge(edge)
     mask = np.asarray(mask, dtype=np.int64)
     height, width = mask.shape
     source_x = 256 * np.arange(width)[np.newaxis, :] + shift_x
@@ -367,9 +378,11 @@ def warp(mask, shift_x, shift_y):
         taps = []
         for j in range(4):
             column = x0 - 1 + j
-            inside = (row >= 0) & (row < height) & (column >= 0) & (column < width)
             value = mask[np.clip(row, 0, height - 1), np.clip(column, 0, width - 1)]
-            taps.append(np.where(inside, value, 0))
+            if edge == "zero":
+                inside = (row >= 0) & (row < height) & (column >= 0) & (column < width)
+                value = np.where(inside, value, 0)
+            taps.append(value)
         rows.append(_filter(taps, weights_x))
     return _filter(rows, weights_y)
 
@@ -395,14 +408,14 @@ def output_beats(frame):
     return [(word, (index + 1) % words_per_row == 0, index == 0) for index, word in enumerate(words)]
 
 
-def subtracted_frame(contrast, mask, point_x, point_y, offset):
+def subtracted_frame(contrast, mask, point_x, point_y, offset, edge="zero"):
     """Output frame from log contrast and mask frames and the grid points' shifts (int64, H x W)."""
     height, width = np.asarray(contrast).shape
     shift_x, shift_y = shift_field(point_x, point_y, width, height)
-    return subtract(contrast, warp(mask, shift_x, shift_y), offset)
+    return subtract(contrast, warp(mask, shift_x, shift_y, edge), offset)
 
 
-def expected_frame(contrast, mask, offset, table):
+def expected_frame(contrast, mask, offset, table, edge="zero"):
     """Output frame of one frame pair given as raw H x W contrast and mask frames (int64, H x W)."""
     contrast_log = log_convert(contrast, table)
     mask_log = log_convert(mask, table)
@@ -412,12 +425,12 @@ def expected_frame(contrast, mask, offset, table):
     windows = [[cut_point(mask_log, gx, gy, WINDOW_SIZE) for gx in range(grid_width)] for gy in range(grid_height)]
     blocks = [[cut_point(contrast_log, gx, gy, BLOCK_SIZE) for gx in range(grid_width)] for gy in range(grid_height)]
     point_x, point_y = point_shifts(windows, blocks)
-    return subtracted_frame(contrast_log, mask_log, point_x, point_y, offset)
+    return subtracted_frame(contrast_log, mask_log, point_x, point_y, offset, edge)
 
 
-def expected_beats(contrast, mask, offset, table):
+def expected_beats(contrast, mask, offset, table, edge="zero"):
     """Output beats (tdata, tlast, tuser) of one frame pair given as raw frames."""
-    return output_beats(expected_frame(contrast, mask, offset, table))
+    return output_beats(expected_frame(contrast, mask, offset, table, edge))
 
 
 # STREAM
@@ -513,7 +526,7 @@ class _OpenFrame:
         if ended:
             self.next_row += 1
 
-    def finish(self, status):
+    def finish(self, status, edge):
         frame = Frame(self.index, self.width, self.height, self.offset, list(self.table), status, [])
         if len(self.blocks) < self.points:
             return frame
@@ -526,7 +539,7 @@ class _OpenFrame:
         contrast = np.zeros(self.height * self.width, dtype=np.int64)
         contrast[:4 * received] = self._convert(self.contrast)
         contrast = contrast.reshape(self.height, self.width)
-        output = subtracted_frame(contrast, self.mask, frame.point_x, frame.point_y, self.offset)
+        output = subtracted_frame(contrast, self.mask, frame.point_x, frame.point_y, self.offset, edge)
         frame.beats = output_beats(output)[:received]
         return frame
 
@@ -554,7 +567,7 @@ def _packets(beats):
         yield kind, words, False
 
 
-def decode_stream(beats):
+def decode_stream(beats, edge="zero"):
     """Frames that a sequence of input beats (tdata, tlast) opens, as a list of Frame.
 
     The beats arrive without a reset. Every beat before the first
@@ -567,14 +580,16 @@ def decode_stream(beats):
     packets are numbered by arrival among those accepted. A configuration
     header while a frame is open abandons that frame. The last packet may
     lack its tlast, in which case a configuration is not taken, a block is
-    not matched, and a raster packet adds only the words received.
+    not matched, and a raster packet adds only the words received. edge
+    selects the warp's rule for taps outside the frame, as in warp.
     """
+    _check_edge(edge)
     frames = []
     current = None
     for kind, words, ended in _packets(beats):
         if kind == CONFIGURATION:
             if current is not None:
-                frames.append(current.finish("abandoned"))
+                frames.append(current.finish("abandoned", edge))
                 current = None
             if ended:
                 current = _OpenFrame(len(frames), words)
@@ -584,14 +599,14 @@ def decode_stream(beats):
             else:
                 current.add_raster(words, ended)
                 if current.next_row == current.height:
-                    frames.append(current.finish("complete"))
+                    frames.append(current.finish("complete", edge))
                     current = None
     if current is not None:
-        frames.append(current.finish("open"))
+        frames.append(current.finish("open", edge))
     return frames
 
 
-def run_stream(beats):
+def run_stream(beats, edge="zero"):
     """Output of the block at m_axis for a sequence of input beats (tdata, tlast) without resets.
 
     Returns a list in frame order. A complete frame contributes all its
@@ -602,9 +617,10 @@ def run_stream(beats):
     input ends contributes ("open", index). Frames are indexed from 0 in
     the order their configurations are taken. decode_stream gives, for
     these two cases, the beats that the partial output must be a prefix of.
+    edge is "zero" for the base revision and "replicate" for staghorn_eco.
     """
     output = []
-    for frame in decode_stream(beats):
+    for frame in decode_stream(beats, edge):
         if frame.status == "complete":
             output += frame.beats
         else:
@@ -633,9 +649,11 @@ def main(arguments=None):
     )
     parser.add_argument("input", help="input beat file")
     parser.add_argument("output", help="expected output beat file")
+    parser.add_argument("--edge", choices=EDGES, default="zero",
+                        help="taps outside the frame read 0 (base revision) or the nearest edge pixel (staghorn_eco)")
     options = parser.parse_args(arguments)
 
-    entries = run_stream(_read_beats(options.input))
+    entries = run_stream(_read_beats(options.input), options.edge)
     with open(options.output, "w") as sink:
         for entry in entries:
             if isinstance(entry[0], str):

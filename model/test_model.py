@@ -115,6 +115,136 @@ def test_out_of_frame_taps():
     assert (warped[:, 63] == 500).all()
 
 
+# EDGE RULES
+
+def ramp_mask():
+    row, column = np.mgrid[0:64, 0:64]
+    return 1000 + 100 * row + 10 * column
+
+
+def warped_pixel(mask, y, x, shift_x, shift_y, edge):
+    shape = mask.shape
+    warped = model.warp(mask, np.full(shape, shift_x), np.full(shape, shift_y), edge)
+    return int(warped[y, x])
+
+
+def scalar_warp(mask, shift_x, shift_y, edge):
+    height, width = mask.shape
+    weights = model.phase_table()
+    warped = np.zeros((height, width), dtype=np.int64)
+    for y in range(height):
+        for x in range(width):
+            source_x = 256 * x + int(shift_x[y, x])
+            source_y = 256 * y + int(shift_y[y, x])
+            m0, m1, m2, m3 = weights[(source_x >> 3) & 31]
+            rows = []
+            for k in range(4):
+                row = (source_y >> 8) - 1 + k
+                taps = []
+                for j in range(4):
+                    column = (source_x >> 8) - 1 + j
+                    if edge == "replicate":
+                        taps.append(int(mask[min(max(row, 0), height - 1), min(max(column, 0), width - 1)]))
+                    elif 0 <= row < height and 0 <= column < width:
+                        taps.append(int(mask[row, column]))
+                    else:
+                        taps.append(0)
+                total = -m0 * taps[0] + m1 * taps[1] + m2 * taps[2] - m3 * taps[3]
+                rows.append(min(max((total + 128) >> 8, 0), 65535))
+            m0, m1, m2, m3 = weights[(source_y >> 3) & 31]
+            total = -m0 * rows[0] + m1 * rows[1] + m2 * rows[2] - m3 * rows[3]
+            warped[y, x] = min(max((total + 128) >> 8, 0), 65535)
+    return warped
+
+
+def random_shifts(generator, height, width, limit):
+    return generator.integers(-limit, limit + 1, (2, height, width))
+
+
+def test_replicate_edges():
+    mask = ramp_mask()
+    cases = [
+        # y, x, shift_x, shift_y, replicate, zero
+        # 4.5 pixels out: every tap reads the same edge pixel
+        (32, 0, -1152, 0, 4200, 0),
+        (32, 63, 1152, 0, 4830, 0),
+        (0, 32, 0, -1152, 1320, 0),
+        (63, 32, 0, 1152, 7620, 0),
+
+        # half a pixel out: weights 16, 144, 144, 16
+        (32, 0, -128, 0, 4199, 2099),
+        (32, 63, 128, 0, 4831, 2416),
+        (0, 32, 0, -128, 1314, 654),
+        (63, 32, 0, 128, 7626, 3816),
+    ]
+    for y, x, shift_x, shift_y, replicate, zero in cases:
+        assert warped_pixel(mask, y, x, shift_x, shift_y, "replicate") == replicate, (y, x, shift_x, shift_y)
+        assert warped_pixel(mask, y, x, shift_x, shift_y, "zero") == zero, (y, x, shift_x, shift_y)
+
+
+def test_replicate_corners():
+    mask = ramp_mask()
+    cases = [
+        # y, x, shift_x, shift_y, replicate, zero
+        # 4.5 pixels out in both axes: the corner pixel
+        (0, 0, -1152, -1152, 1000, 0),
+        (0, 63, 1152, -1152, 1630, 0),
+        (63, 0, -1152, 1152, 7300, 0),
+        (63, 63, 1152, 1152, 7930, 0),
+
+        # half a pixel out in both axes
+        (0, 0, -128, -128, 993, 246),
+        (0, 63, 128, -128, 1625, 405),
+        (63, 0, -128, 128, 7305, 1828),
+        (63, 63, 128, 128, 7937, 1986),
+    ]
+    for y, x, shift_x, shift_y, replicate, zero in cases:
+        assert warped_pixel(mask, y, x, shift_x, shift_y, "replicate") == replicate, (y, x, shift_x, shift_y)
+        assert warped_pixel(mask, y, x, shift_x, shift_y, "zero") == zero, (y, x, shift_x, shift_y)
+
+
+def test_replicate_against_scalar():
+    generator = np.random.default_rng(8)
+    mask = generator.integers(0, 65536, (64, 96))
+    shift_x, shift_y = random_shifts(generator, 64, 96, 1152)
+    replicate = model.warp(mask, shift_x, shift_y, "replicate")
+    assert (replicate == scalar_warp(mask, shift_x, shift_y, "replicate")).all()
+
+    # taps all inside read the same pixels under both rules
+    zero = model.warp(mask, shift_x, shift_y, "zero")
+    x0 = (256 * np.arange(96) + shift_x) >> 8
+    y0 = (256 * np.arange(64)[:, np.newaxis] + shift_y) >> 8
+    inside = (x0 >= 1) & (x0 <= 96 - 3) & (y0 >= 1) & (y0 <= 64 - 3)
+    assert inside.any() and (~inside).any()
+    assert (replicate[inside] == zero[inside]).all()
+    assert (replicate[~inside] != zero[~inside]).any()
+
+
+def test_base_rule_unchanged():
+    generator = np.random.default_rng(9)
+    mask = generator.integers(0, 65536, (64, 64))
+    shift_x, shift_y = random_shifts(generator, 64, 64, 1152)
+    default = model.warp(mask, shift_x, shift_y)
+    assert (default == model.warp(mask, shift_x, shift_y, "zero")).all()
+    assert (default == scalar_warp(mask, shift_x, shift_y, "zero")).all()
+
+    contrast = texture(64, 64, seed=10)
+    raw_mask = texture(64, 64, -1.7, 2.4, seed=10)
+    stream = model.frame_pair_stream(contrast, raw_mask, 2000, TABLE)
+    assert model.run_stream(stream) == model.run_stream(stream, "zero") == model.expected_beats(contrast, raw_mask, 2000,
+                                                                                                 TABLE)
+    replicate = model.run_stream(stream, "replicate")
+    assert replicate == model.expected_beats(contrast, raw_mask, 2000, TABLE, "replicate")
+    assert replicate != model.run_stream(stream)
+
+    for call in (lambda: model.warp(mask, shift_x, shift_y, "wrap"), lambda: model.run_stream(stream, "clamp")):
+        try:
+            call()
+        except ValueError:
+            continue
+        raise AssertionError("unknown edge rule accepted")
+
+
 def test_whole_pixel_shift():
     width, height, offset = 160, 128, 4000
     contrast = texture(width, height)
