@@ -142,8 +142,10 @@ class FramePair:
         self.height, self.width = contrast.shape
         self.beats = model.frame_pair_stream(contrast, mask, offset, table, early_rows)
         self.expected = model.run_stream(self.beats)
-        if len(self.expected) != self.width * self.height // 4 or isinstance(self.expected[0][0], str):
-            raise ValueError("frame pair does not give a whole frame")
+        self.expected_eco = model.run_stream(self.beats, "replicate")
+        for expected in (self.expected, self.expected_eco):
+            if len(expected) != self.width * self.height // 4 or isinstance(expected[0][0], str):
+                raise ValueError("frame pair does not give a whole frame")
 
     def shifts(self):
         frame = model.decode_stream(self.beats)[0]
@@ -174,6 +176,7 @@ class Case:
         self.name = name
         self.stream = []
         self.expect = []
+        self.expect_eco = []
         self.program = []
         self.frames = 0
         self.budget = 20000
@@ -196,12 +199,15 @@ class Case:
         self.command(SEND, first + start, end - start)
         self.budget += 3 * (end - start)
 
-    def expect_frame(self, expected, width, mode=WHOLE, first_row=NO_ROW, height=64):
-        """Push an expected frame. first_row is the stream index of its R(0) header."""
+    def expect_frame(self, expected, expected_eco, width, mode=WHOLE, first_row=NO_ROW, height=64):
+        """Push an expected frame, in the base and staghorn_eco revisions. first_row is the stream index of its R(0) header."""
+        if len(expected) != len(expected_eco):
+            raise ValueError("the revisions expect different beat counts")
         key = ("expect", id(expected))
         if key not in self.placed:
             self.placed[key] = (len(self.expect), len(expected), expected)
             self.expect += expected
+            self.expect_eco += expected_eco
         first, count, _ = self.placed[key]
         self.command(EXPECT, first, count, mode, first_row, width)
         points = (width // 32) * (height // 32)
@@ -213,7 +219,8 @@ class Case:
         """Send a frame pair. held: its configuration follows the previous frame's last raster packet."""
         first, _ = self.place(pair.beats)
         row = first_row_index(pair.beats)
-        self.expect_frame(pair.expected, pair.width, mode, first + row if row != NO_ROW else NO_ROW, pair.height)
+        self.expect_frame(pair.expected, pair.expected_eco, pair.width, mode, first + row if row != NO_ROW else NO_ROW,
+                          pair.height)
         if held:
             self.command(HOLD, self.frames - 2, first)
         self.send(pair.beats)
@@ -226,10 +233,11 @@ class Case:
             sink.write(FIRST_LINE)
             for tdata, tlast in self.stream:
                 sink.write(f"{int(tlast):01x}{tdata:016x}\n")
-        with open(CASES / f"{self.name}.expect.hex", "w") as sink:
-            sink.write(FIRST_LINE)
-            for tdata, tlast, tuser in self.expect:
-                sink.write(f"{int(tlast) | int(tuser) << 1:01x}{tdata:016x}\n")
+        for suffix, expect in ((".expect.hex", self.expect), (".eco.expect.hex", self.expect_eco)):
+            with open(CASES / f"{self.name}{suffix}", "w") as sink:
+                sink.write(FIRST_LINE)
+                for tdata, tlast, tuser in expect:
+                    sink.write(f"{int(tlast) | int(tuser) << 1:01x}{tdata:016x}\n")
         with open(CASES / f"{self.name}.program.hex", "w") as sink:
             sink.write(FIRST_LINE)
             limit = [(LIMIT, [self.budget, 0, 0, 0, 0])]
@@ -248,7 +256,7 @@ def measured(name, seed, width, height, offset, figures):
     pair = FramePair(contrast, mask, offset)
     assert header_indices(pair.beats, model.BLOCK)[0] == 13
     first, _ = case.place(pair.beats)
-    case.expect_frame(pair.expected, width, WHOLE, first + first_row_index(pair.beats), height)
+    case.expect_frame(pair.expected, pair.expected_eco, width, WHOLE, first + first_row_index(pair.beats), height)
     case.send(pair.beats, 0, 13)
     case.command(MARK)
     case.send(pair.beats, 13)
@@ -511,14 +519,15 @@ def malformed():
 
     stream = first + second + third + fourth + fifth
     frames = model.decode_stream(stream)
+    frames_eco = model.decode_stream(stream, "replicate")
     assert [frame.status for frame in frames] == ["complete", "abandoned", "abandoned", "complete", "complete"]
     assert len(frames[1].beats) == 21 * 16 and not frames[2].beats
     assert frames[3].table[30:] == [0, 0, 0] and frames[4].width == 64 and frames[4].height == 64
     reference = FramePair(contrast, mask, 28000)
-    assert frames[4].beats == reference.expected
-    for frame in frames:
+    assert frames[4].beats == reference.expected and frames_eco[4].beats == reference.expected_eco
+    for frame, frame_eco in zip(frames, frames_eco):
         mode = WHOLE if frame.status == "complete" else CUT
-        case.expect_frame(frame.beats, frame.width, mode, NO_ROW, frame.height)
+        case.expect_frame(frame.beats, frame_eco.beats, frame.width, mode, NO_ROW, frame.height)
     start, _ = case.place(stream)
     case.command(HOLD, 0, start + len(first))
     case.send(stream)
@@ -540,6 +549,7 @@ def restart_after_core_reset(case, rng, pair, old_stream):
     """The source offers garbage through the reset and its first cycle after, then a configuration."""
     noise = garbage(rng, int(rng.integers(1, 6)), old_stream)
     assert model.run_stream(noise + pair.beats) == pair.expected
+    assert model.run_stream(noise + pair.beats, "replicate") == pair.expected_eco
     case.command(WAIT_RESET)
     case.send(noise)
 
@@ -662,6 +672,116 @@ def random_resets():
     case.write()
 
 
+# 12. EDGE REPLICATION (staghorn_eco)
+
+def displaced_pair(seed, width, height, displacement, offset):
+    """Texture mask and a contrast that matches it displaced by displacement(gx, gy) = (dx, dy) pixels around each point."""
+    rng = np.random.default_rng(seed)
+    texture = Texture(rng)
+    y, x = np.mgrid[0:height, 0:width].astype(float)
+    shift_x = np.zeros_like(x)
+    shift_y = np.zeros_like(y)
+    for gy in range(height // 32):
+        for gx in range(width // 32):
+            tile = slice(32 * gy, 32 * gy + 32), slice(32 * gx, 32 * gx + 32)
+            shift_x[tile], shift_y[tile] = displacement(gx, gy)
+    contrast = raw(texture(x + shift_x, y + shift_y))
+    mask = raw(texture(x, y))
+    pair = FramePair(contrast, mask, offset)
+    pair.point_x, pair.point_y = pair.shifts()
+    return pair
+
+
+def outward(pair):
+    """Assert that every border point is registered more than 3 pixels outward, normal to its border."""
+    grid_height, grid_width = pair.point_x.shape
+    assert (pair.point_x[:, 0] < -768).all() and (pair.point_x[:, -1] > 768).all(), pair.point_x
+    assert (pair.point_y[0, :] < -768).all() and (pair.point_y[-1, :] > 768).all(), pair.point_y
+
+
+def outside_taps(pair):
+    """Regions beyond the frame whose taps some output pixel weighs, and the farthest tap row and column read."""
+    shift_x, shift_y = model.shift_field(pair.point_x, pair.point_y, pair.width, pair.height)
+    source_x = 256 * np.arange(pair.width)[np.newaxis, :] + shift_x
+    source_y = 256 * np.arange(pair.height)[:, np.newaxis] + shift_y
+    weights = np.array(model.phase_table())
+    weights_x = weights[(source_x >> 3) & 31]
+    weights_y = weights[(source_y >> 3) & 31]
+    regions = set()
+    extremes = [0, pair.height - 1, 0, pair.width - 1]
+    for k in range(4):
+        row = (source_y >> 8) - 1 + k
+        for j in range(4):
+            column = (source_x >> 8) - 1 + j
+            weighed = (weights_y[..., k] != 0) & (weights_x[..., j] != 0)
+            vertical = np.where(row < 0, "north", np.where(row >= pair.height, "south", ""))
+            horizontal = np.where(column < 0, "west", np.where(column >= pair.width, "east", ""))
+            for name in set(np.char.add(vertical, horizontal)[weighed].tolist()) - {""}:
+                regions.add(name)
+            extremes[0] = min(extremes[0], int(row[weighed].min()))
+            extremes[1] = max(extremes[1], int(row[weighed].max()))
+            extremes[2] = min(extremes[2], int(column[weighed].min()))
+            extremes[3] = max(extremes[3], int(column[weighed].max()))
+    return regions, extremes
+
+
+def edge_frame(case, pair, held, reach):
+    """Send a frame whose taps fall beyond every border and corner, reach pixels out at the farthest."""
+    regions, extremes = outside_taps(pair)
+    width, height = pair.width, pair.height
+    assert regions == {"north", "south", "west", "east", "northwest", "northeast", "southwest", "southeast"}, regions
+    assert extremes == [-reach, height - 1 + reach, -reach, width - 1 + reach], extremes
+
+    # the revisions differ on every border of the output
+    base = np.array([beat[0] for beat in pair.expected], dtype=np.uint64)
+    eco = np.array([beat[0] for beat in pair.expected_eco], dtype=np.uint64)
+    differs = (model.unpack_words(base) != model.unpack_words(eco)).reshape(height, width)
+    for rows, columns in ((slice(0, 4), slice(None)), (slice(-4, None), slice(None)), (slice(None), slice(0, 4)),
+                          (slice(None), slice(-4, None)), (slice(0, 4), slice(0, 4)), (slice(0, 4), slice(-4, None)),
+                          (slice(-4, None), slice(0, 4)), (slice(-4, None), slice(-4, None))):
+        assert differs[rows, columns].any(), (rows, columns)
+    assert not differs[8:-8, 8:-8].any()
+    case.frame(pair, held=held)
+    print(f"  {width} x {height}: shifts {pair.point_x.min()} to {pair.point_x.max()} in x, {pair.point_y.min()} to "
+          f"{pair.point_y.max()} in y, taps read from rows {extremes[0]} to {extremes[1]} and columns {extremes[2]} to "
+          f"{extremes[3]}, {int(differs.sum())} pixels differ between the revisions")
+
+
+def edges():
+    case = Case("edges")
+
+    # 64 x 64, about 3.2 pixels outward at every corner, a fraction on both axes
+    def corners(gx, gy):
+        return (-3.4, 3.3)[gx], (-3.3, 3.4)[gy]
+
+    small = displaced_pair(126, 64, 64, corners, 30000)
+    outward(small)
+    assert ((abs(small.point_x) & 255) != 0).all() and ((abs(small.point_y) & 255) != 0).all()
+
+    # 1024 x 64, from 3.4 pixels west to 3.4 east, 3.4 to 4.5 pixels north and south
+    def ramp(gx, gy):
+        return -3.4 + 6.8 * gx / 31, (-1, 1)[gy] * (3.4 + 1.1 * (gx * 3 % 5) / 4)
+
+    wide = displaced_pair(127, 1024, 64, ramp, 33000)
+    outward(wide)
+    assert (abs(wide.point_y) == 1024).any() and (abs(wide.point_y) < 1024).any()
+
+    # 64 x 96, 4.5 pixels outward registered at 4, middle row half a pixel down
+    def middle(gx, gy):
+        return (-4.5, 4.5)[gx], (-4.5, 0.5, 4.5)[gy]
+
+    tall = displaced_pair(128, 64, 96, middle, 31000)
+    outward(tall)
+    assert (abs(tall.point_x) == 1024).all() and (abs(tall.point_y[[0, 2]]) == 1024).all()
+
+    # a fraction of a pixel beyond 4 reaches the fifth tap outside, a whole 4 pixels the fourth
+    edge_frame(case, small, held=False, reach=5)
+    edge_frame(case, wide, held=True, reach=5)
+    edge_frame(case, tall, held=True, reach=4)
+    case.command(WAIT_OUTPUT)
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     measured("workload", 101, 256, 128, 32768, 1)
@@ -675,6 +795,7 @@ def main():
     disp_reset()
     both_resets()
     random_resets()
+    edges()
     return 0
 
 
