@@ -9,7 +9,7 @@ TECH_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
             $(ADDITIONAL_LEFS)
 
-.PHONY: cts route finish gds views cts-advance routed-advance check-layout check-routed-floorplan signoff signoff-run
+.PHONY: cts route finish gds views pins cts-advance routed-advance check-layout check-routed-floorplan signoff signoff-run
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/5_cts.odb
@@ -60,18 +60,35 @@ routed-advance: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 
 # HAND-OFF VIEWS
 # Each view comes from a session of its own. The Liberty sessions load one corner each, so that
-# no corner's clock-to-output leaks into another's model.
-views: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+# no corner's clock-to-output leaks into another's model. The flow itself times only the slow and
+# fast corners, and the typical one is added here for the chip.
+VIEW_CORNERS = slow typical fast
+export TYPICAL_LIB_FILES = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                           $(foreach sram,$(SRAMS),$(KIT_LIBS)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+LAYOUT_VIEWS = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+views: $(LAYOUT_VIEWS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
        $(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl
+$(LAYOUT_VIEWS) &: $(FLOW_DIR)/6_final.odb flow/views.tcl
 	$(RUN) env VIEW=layout $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_layout.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef flow/views.tcl constraints/func.sdc
 	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tcl flow/setup.tcl constraints/%.sdc
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.spef $(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef \
+                                   flow/views.tcl flow/setup.tcl constraints/%.sdc
 	$(RUN) env VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/7_views_$*_sdc.log
+
+# PIN ORDER
+# One file for each neighbour, committed under pins/ and compared with these by sign-off.
+PIN_FILES = $(foreach edge,west_frame_store east_display south_chip,$(FLOW_DIR)/pins/$(edge).txt)
+
+pins: $(PIN_FILES)
+
+$(PIN_FILES) &: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
+	$(RUN) $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(LOG_DIR)/7_pin_order.log
 
 # SIGN-OFF
 # From a clean checkout this builds the layout and the views, then runs the sign-off command and
@@ -79,7 +96,7 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEWS_DIR)/$(DESIGN_NAME).lef flow/views.tc
 SIGNOFF_CHECKS = signoff-run check-floorplan check-routed-floorplan check-layout routed-advance scan-shift-sim \
                  four-state-sim
 
-signoff: $(FLOW_DIR)/6_final.gds views
+signoff: $(FLOW_DIR)/6_final.gds views pins
 	status=0; for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check FOUR_STATE_NETLIST=$(FLOW_DIR)/6_final.v || { echo "FAILED $$check"; status=1; }; \
 	done; exit $$status
