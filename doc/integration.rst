@@ -3,104 +3,256 @@ Integration notes
 
 staghorn is hardened as one flat block with ten SRAM macros inside. The chip
 places it between the frame-store controller on its west side and the
-display pipeline, which lies across the die, on its east side. This page
-gives what the chip needs to connect, time and power it.
+display pipeline, which lies across the die, on its east side. Clocks,
+resets and test access come in on the south edge. This page gives what the
+chip needs to connect, time and power it.
+
+Revisions
+---------
+
+We deliver the block in two revisions. They differ only in what the warp
+reads for a filter tap outside the frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - tap outside the frame
+     - build folder
+   * - staghorn
+     - reads 0
+     - ``build/flow``
+   * - staghorn_eco
+     - reads the nearest edge pixel
+     - ``build/eco``
+
+The interface document gives the rule in its section Edge replication
+(revision staghorn_eco). Packets, output format, resets and cycle counts are
+the same in both. So are the outline, the pins, the supply grid, the keep-out
+and the set of views with their names and corners, so the chip picks a
+revision by the edge behaviour its image processing wants and can swap one
+for the other without touching its floorplan or routing. The figures on this
+page come from run pass-6 of the base revision.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block under
-``build/flow/views/``, and ``make gds`` the layout in ``build/flow/``:
+``make gds views pins`` writes the hand-off set of the base revision from its
+final database in ``build/flow``. These targets take the build folder from
+``FLOW_DIR``, so with ``FLOW_DIR=build/eco`` they write the ECO revision's set
+from its own final database, under the same names in ``build/eco``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file, under the build folder
    * - layout
      - ``6_final.gds``
    * - abstract
-     - ``staghorn.lef``
-   * - timing
-     - ``staghorn_slow.lib``, ``staghorn_fast.lib`` (one corner written per
-       session)
+     - ``views/staghorn.lef``
    * - netlist
-     - ``staghorn.v``
+     - ``views/staghorn.v``, without fill cells
+   * - timing model
+     - ``views/staghorn_slow.lib``, ``views/staghorn_typical.lib``,
+       ``views/staghorn_fast.lib``
    * - parasitics
-     - ``staghorn_slow.spef``, ``staghorn_fast.spef``
+     - ``views/staghorn_slow.spef``, ``views/staghorn_typical.spef``,
+       ``views/staghorn_fast.spef``
    * - constraints
-     - ``staghorn_func.sdc``, ``staghorn_shift.sdc``
+     - ``views/staghorn_func.sdc``, ``views/staghorn_shift.sdc``
+   * - pin order
+     - ``pins/west_frame_store.txt``, ``pins/east_display.txt``,
+       ``pins/south_chip.txt``
 
-Timing views are written from an SDC without driving cells on the ports, so
-the arcs do not include the port driver.
+The corners are those of the kit's Liberty files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - parasitics
+   * - slow
+     - sg13g2_stdcell_slow_1p08V_125C
+     - slow_1p08V_125C
+     - capacitance x 1.12
+   * - typical
+     - sg13g2_stdcell_typ_1p20V_25C
+     - typ_1p20V_25C
+     - nominal
+   * - fast
+     - sg13g2_stdcell_fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - capacitance x 0.88
+
+Notes on the views:
+
+- Each timing model is written in an OpenROAD session of its own, so no
+  corner's clock-to-output ends up in another corner's model. The models
+  come from the functional constraints without the ports' driving cells, so
+  their arcs do not include the port driver.
+- The kit has one set of extraction rules. The three SPEF files come from
+  one nominal extraction and differ only in their capacitance unit
+  (``*C_UNIT`` 1.12, 1 and 0.88 PF). Resistance is nominal at every corner.
+- The SDC of each mode is the project's constraints read on the built clock
+  tree, so every port budget names its reference register pin.
+- The abstract has the pins below and obstructs every layer the block uses,
+  Metal1 to TopMetal1, over the block. Over the keep-out, Metal1 to Metal4
+  are left open. TopMetal2 holds nothing of the block. In the abstract
+  written from the database of run pass-6 (commit 1fc172f), the
+  obstructions reach y = 1812.025 um, where the block's highest shape ends.
 
 Outline
 -------
 
 The die is 2,729 x 1,819 um with the core 20 um inside it, fixed at RTL
 freeze (see the plan, section RTL freeze). Long edges face north and south.
+No pin is on the north edge.
 
 Pins
 ----
 
-Pins are placed by ``flow/floorplan.tcl`` in bus order. Pitches and layers:
+Pins are placed by ``flow/floorplan.tcl`` in bus order, each on a routing
+track. The pin order files list every signal pin of an edge with its
+direction, layer, centre and rectangle. ``scripts/pin_order.tcl`` writes
+them from the final database (``make pins``, into ``pins/`` of the build
+folder), and the copies committed under ``pins/`` come from run pass-6. A
+fresh build of either revision must give the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - neighbour
+     - pins, in file order
+     - layer
+     - pitch
+     - pin size
+   * - ``west_frame_store.txt``
+     - frame-store controller
+     - s_axis_tdata[0] to [63], s_axis_tvalid, s_axis_tlast, s_axis_tready,
+       south to north
+     - Metal3
+     - 3.36 um
+     - 1.0 x 0.2 um
+   * - ``east_display.txt``
+     - display pipeline
+     - m_axis_tdata[0] to [63], m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+       m_axis_tready, south to north
+     - Metal3
+     - 3.36 um
+     - 1.0 x 0.2 um
+   * - ``south_chip.txt``
+     - chip clocking, reset and test
+     - rst_core_n, rst_disp_n, test_mode, scan_en, scan_in[0] to [8],
+       scan_out[0] to [8], then clk_core, clk_disp, west to east
+     - Metal2
+     - 1.44 um, clocks 9.6 um
+     - 0.2 x 1.0 um
+
+In run pass-6 the pin centres lie at:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - pins, from south to north or west to east
-     - layer
-     - pitch
-   * - west
-     - s_axis_tdata[0] to s_axis_tdata[63], s_axis_tvalid, s_axis_tlast,
-       s_axis_tready, centred on mid-height
-     - Metal3
-     - 3.36 um
-   * - east
-     - m_axis_tdata[0] to m_axis_tdata[63], m_axis_tvalid, m_axis_tlast,
-       m_axis_tuser, m_axis_tready, centred on mid-height
-     - Metal3
-     - 3.36 um
-   * - south, west gap
-     - rst_core_n, rst_disp_n, test_mode, scan_en, scan_in[0] to
-       scan_in[8], scan_out[0] to scan_out[8]
-     - Metal2
-     - 1.44 um
-   * - south, column gap
-     - clk_core, clk_disp
-     - Metal2
-     - 9.6 um
+     - first pin
+     - last pin
+   * - west (x = 0.5 um)
+     - s_axis_tdata[0], y = 796.74 um
+     - s_axis_tready, y = 1018.50 um
+   * - east (x = 2728.5 um)
+     - m_axis_tdata[0], y = 795.06 um
+     - m_axis_tready, y = 1020.18 um
+   * - south, test (y = 0.5 um)
+     - rst_core_n, x = 1056.96 um
+     - scan_out[8], x = 1087.20 um
+   * - south, clocks (y = 0.5 um)
+     - clk_core, x = 1895.52 um
+     - clk_disp, x = 1905.12 um
 
-The frame-store controller should order its stream bits the same way, bit 0
-southmost, so that the west channel needs no crossing. The display pipeline
-likewise for m_axis on the east edge.
+Each stream is centred on mid-height. The frame-store controller should
+order its stream bits the same way, bit 0 southmost, so that the west
+channel needs no crossing. The display pipeline likewise for m_axis on the
+east edge. The test pins sit in the gap west of the line banks and the two
+clocks in the gap between the two line-bank columns.
 
 Power
 -----
 
-The block's VDD and VSS pins are its TopMetal1 vertical straps. The chip
-connects to them from TopMetal2, which the block does not use. Inside, the
-Metal1 followpins reach the TopMetal1 straps through stacked vias, and
-Metal5 horizontal straps over the SRAMs cross their Metal4 supply pins
-(VDD! and VDDARRAY! on VDD, VSS!) and join TopMetal1. The static drop inside
-the block is held within 3% per rail at the workload's power (the sign-off
-``ir`` check, fed over all TopMetal1 pin shapes); the chip's own grid adds
-to it.
+The block's VDD and VSS pins are its TopMetal1 vertical straps, and the chip
+connects to them from TopMetal2 through TopVia2. The straps are 2.2 um wide,
+in VSS and VDD pairs 2.8 um apart, at a pitch of 75.6 um. In the abstract
+of run pass-6 each net has 36 straps from about y = 22 um to about 1796 um,
+with left edges at x = 32.66 um (VSS) and 37.66 um (VDD) plus multiples of
+75.6 um, and four short segments beside the line-bank rows in the gap
+between the two columns.
+
+Inside, the Metal1 followpins (0.44 um) reach the TopMetal1 straps through
+stacked vias. The SRAM supply pins run north-south on Metal4 (VDD! and
+VDDARRAY! both on VDD, VSS! on VSS). Metal5 straps, 2.0 um wide every 30 um,
+cross them over each SRAM and join TopMetal1. The static drop inside the
+block is held within 3% per rail at the workload's power, which sign-off's
+IR check, fed over all TopMetal1 pin shapes, passed in run pass-6. The
+chip's own grid adds to it.
+
+Keep-out
+--------
+
+A 150 x 150 um square, centred at two thirds of the width and at
+mid-height, holds no cells and no Metal1 to Metal4 routing. It is left for
+the chip's process and temperature monitor. ``flow/floorplan.tcl`` places it
+at x = 1744.333 to 1894.333 um and y = 834.5 to 984.5 um, as a placement
+blockage and routing obstructions on Metal1 to Metal4, and run pass-6's
+database holds that box. Metal5 and TopMetal1 are the block's there. Two
+pairs of supply straps cross it (left edges at x = 1771.46 and 1776.46 um,
+1847.06 and 1852.06 um), and in run pass-6 Metal5 signal wires do too.
 
 Clocks and resets
 -----------------
 
 clk_core (115 MHz) and clk_disp (74.25 MHz) are asynchronous to each other.
 Both are buffered inside the block, which expects a driver no weaker than
-sg13g2_buf_8 at each clock pin. The resets are asynchronous and released
-inside through synchronizers. Each reset must stay low for at least 4
-cycles of the slower clock of the mode (54 ns in functional mode, 160 ns in
-scan shift). What a reset of one domain alone does is given in the
-interface document, section Resets.
+sg13g2_buf_8 at each clock pin.
+
+The resets assert asynchronously and are released inside through a
+two-flop synchronizer of their own clock. The chip must hold each reset low
+for at least 4 cycles of the slower clock of the mode, 54 ns in functional
+mode and 160 ns in scan shift. That covers the other domain's detection of
+the reset and its clear. The interface document, section Resets, gives
+what a reset of one domain alone does. For the neighbours it means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - rule
+   * - frame-store controller
+     - s_axis_tready is low during a core reset. After rst_core_n rises,
+       every beat up to the first configuration header is accepted and
+       discarded, so the controller may restart its stream with the reset or
+       carry on. Every frame pair must still begin with its configuration
+       packet.
+   * - display pipeline
+     - m_axis_tvalid is low during a display reset. After a core reset alone
+       the block may still send beats of the cut frame for up to 3 clk_disp
+       cycles, and a beat already offered stays offered until it is taken.
+       An m_axis_tuser that arrives before H rows have ended starts a new
+       frame, and the display pipeline must discard the partial one.
+   * - chip (south edge)
+     - Reset pulses as above. In scan shift the tester holds both resets
+       high, and with test_mode at 1 the reset pins drive the flop resets
+       directly.
 
 Port timing
 -----------
+
+The budgets below are those of the project's constraints, in both modes
+unless noted. They count from the mean arrival of the clock at the block's
+registers, and every port is driven by or drives a flop inside the block
+with little logic between.
 
 .. list-table::
    :header-rows: 1
@@ -108,34 +260,40 @@ Port timing
    * - ports
      - clock
      - input and output delay (max, min)
-     - load
-   * - s_axis_*
+     - output load
+   * - s_axis_tdata, s_axis_tvalid, s_axis_tlast, s_axis_tready
      - clk_core
      - 3.5 ns, 0 ns
      - 10 fF
-   * - m_axis_*
+   * - m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
+       m_axis_tready
      - clk_disp
      - 6.0 ns, 0 ns
      - 50 fF
-   * - scan_in, scan_out
-     - shift clocks
-     - 10 ns, 0 ns
+   * - scan_in[0] to [7], scan_out[0] to [7]
+     - clk_core
+     - 10.0 ns, 0 ns (setup in shift only)
      - 10 fF
-   * - other inputs
-     - 
+   * - scan_in[8], scan_out[8]
+     - clk_disp
+     - 10.0 ns, 0 ns (setup in shift only)
+     - 10 fF
+   * - rst_core_n, test_mode, scan_en
+     - clk_core
      - 6.0 ns, 0 ns
-     - 10 fF
+     -
+   * - rst_disp_n
+     - clk_disp
+     - 6.0 ns, 0 ns
+     -
 
-Budgets count from the mean arrival of the clock at the block's registers.
-Every port is driven by or drives a flop inside the block with little logic
-between. scan_out is observed only in shift mode.
-
-Keep-out
---------
-
-A 150 x 150 um square, centred a third of the width in from the east edge
-at mid-height, holds no cells and no Metal1 to Metal4 routing. It is left for
-the chip's process and temperature monitor.
+Inputs are modelled as driven by sg13g2_buf_4. In functional mode the
+clocks run at 8.695 ns (clk_core) and 13.468 ns (clk_disp), with setup
+uncertainty of 0.261 and 0.405 ns. In scan shift both run at 40 ns with
+1.2 ns. Hold uncertainty is 0.05 ns throughout. Each reset pin is timed as a
+clocked input of its domain's reset synchronizer. Run pass-6 missed
+recovery from rst_core_n by 0.099 ns on two endpoints, and that item is
+open.
 
 Test
 ----
@@ -143,4 +301,4 @@ Test
 Nine scan chains run from scan_in[i] to scan_out[i]: chains 0 to 7 in
 clk_core and chain 8 in clk_disp. In shift mode (test_mode = 1, scan_en = 1,
 both clocks at 25 MHz) the SRAMs are disabled and every clock gate is open.
-The scan order of each run is written to ``build/flow/reports/``.
+The scan order of each run is written to the build folder's ``reports/``.
