@@ -6,7 +6,8 @@ the plan at hand. Concrete cases were worked through it, and only faults
 that a case could show are reported. A second reading of the plan against
 the requirements followed and added four cases (S1 to S4). After the first
 routed pass the architecture changed in two places (C1), and that change was
-reviewed in the same way, which added C2 to C4. The plan and the
+reviewed in the same way, which added C2 to C4. C5 is a later RTL change,
+read by a reviewer who did not make it. The plan and the
 interface document carry every fix below. Each row names the bench run or
 layout run that covers it; the run names are the bench's ``+test=`` values.
 
@@ -188,3 +189,22 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
      - minor
      - The script fails when it cannot read the netlist.
      - the script on a missing file (fails)
+   * - C5
+     - Second routed pass (run pass-2): the line banks' ``mask_ready`` was
+       decoded from the warp's stage registers through ``bank_read``, which
+       also drives the address and enable registers of all eight banks.
+       From the middle band to the unpacker's beat counter by the west pins
+       it missed setup by 0.885 ns, and later passes met it only through
+       strong buffers, so any change beside the line banks could reopen it.
+     - moderate
+     - ``mask_ready`` comes from a register of its own in the line banks
+       (``write_blocked``), loaded with the warp's ``bank_read_next``, the
+       value that ``bank_read`` takes in the next cycle. The register
+       drives only the ready and the write decode.
+     - every bench run, with the workload's 208,523 cycles unchanged; the
+       routed timing of run pass-7. That ``write_blocked`` equals
+       ``bank_read`` in every cycle rests on a case-by-case reading of the
+       warp's stage 0 (reset, flush, issue, phase advance at 5 and 10
+       multipliers). The bench cannot see the flush term: without it a
+       flush that meets an issue stalls one mask write for a cycle and
+       changes nothing at the ports.

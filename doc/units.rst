@@ -191,9 +191,11 @@ top level reads easily.
      - the 81 sums of a point, read by index (dy + 4, dx + 4), the sum
        arriving one cycle after its index
    * - warp, line banks
-     - ``bank_read``, ``bank_read_even_address``,
+     - ``bank_read``, ``bank_read_next``, ``bank_read_even_address``,
        ``bank_read_odd_address``, ``bank_read_slot``
-     - one read of all eight banks a pixel; ring slot of each row class
+     - one read of all eight banks a pixel; ring slot of each row class;
+       ``bank_read_next`` is the value ``bank_read`` takes in the next
+       cycle, which the line banks register for ``mask_ready``
    * - line banks, tap select
      - ``bank_data`` (512)
      - the captured words, class c even at 128c, odd at 128c + 64

@@ -62,3 +62,17 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 what = "unread_input"
 names = ["s_axis_tdata[62]"]
 reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
+
+# PIN ORDER
+# The neighbours' pin-order files are committed; each run compares them with the ones built from its layout.
+[[rebuilt]]
+committed = "pins/west_frame_store.txt"
+built = "build/flow/pins/west_frame_store.txt"
+
+[[rebuilt]]
+committed = "pins/east_display.txt"
+built = "build/flow/pins/east_display.txt"
+
+[[rebuilt]]
+committed = "pins/south_chip.txt"
+built = "build/flow/pins/south_chip.txt"
