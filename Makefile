@@ -80,6 +80,7 @@ ci:
 
 include flow/backend.mk
 include flow/repair.mk
+include flow/eco.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

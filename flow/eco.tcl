@@ -1,0 +1,357 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+set eco_dir $::env(ECO_DIR)
+set report_dir $eco_dir/reports
+file mkdir $report_dir
+read_stage $flow_dir/6_final.odb
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 nominal
+
+# TIMING FIGURES
+# As sign-off reads them: the nominal extraction scaled by 1.12 at the slow corner and 0.88 at
+# the fast one, and the functional SDC with scan_en held at 0.
+proc read_scaled_spef {spef stage} {
+  global eco_dir
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $eco_dir/${stage}_$corner.spef
+    read_spef -corner $corner $eco_dir/${stage}_$corner.spef
+  }
+}
+
+proc timing_summary {stage} {
+  global report_dir
+  read_sdc constraints/func.sdc
+  set file [open $report_dir/${stage}_summary.txt w]
+  foreach channel [list stdout $file] {
+    puts $channel "$stage setup WNS slow: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+    puts $channel "$stage setup TNS slow: [format %.3f [sta::total_negative_slack -max -corner slow]] ns"
+    puts $channel "$stage hold WNS fast:  [format %.3f [sta::worst_slack -min -corner fast]] ns"
+    puts $channel "$stage hold WNS slow:  [format %.3f [sta::worst_slack -min -corner slow]] ns"
+  }
+  close $file
+  report_checks -path_delay max -scenes slow -through [get_pins u_tap_select.*/D] -group_path_count 10 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_tap_select_setup.rpt
+  report_checks -path_delay min -scenes fast -through [get_pins u_tap_select.*/D] -group_path_count 10 \
+    -endpoint_path_count 1 -digits 3 > $report_dir/${stage}_tap_select_hold.rpt
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+read_scaled_spef $flow_dir/6_final.spef 6_base
+timing_summary 6_base
+
+# CHANGED REGISTERS
+# The next state of the select-code registers changes. Their fan-in cones in the base are the
+# gates that the patch may leave dead.
+set registers {column_select_pending column_zero_pending tap_column_zero tap_row_class tap_row_zero}
+set data_pins {}
+foreach register $registers {
+  foreach inst [$block getInsts] {
+    if {[string match "u_tap_select.$register\\\[*" [string map {\\ ""} [$inst getName]]]} {
+      lappend data_pins [get_pins [$inst getName]/D]
+    }
+  }
+}
+set old_cone {}
+foreach cell [get_fanin -to $data_pins -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isSequential]} {
+    lappend old_cone $inst
+  }
+}
+puts "changed registers: [llength $data_pins], gates in front of them: [llength $old_cone]"
+
+# LOGIC PATCH
+# The patch takes each function that the new netlist needs from the base where a net already
+# computes it, and copies the rest of the new cones. It is proved on the cones before use.
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $eco_dir/6_base.v
+set register_patterns {}
+foreach register $registers {
+  lappend register_patterns "u_tap_select\\.$register\\\["
+}
+puts [exec python3 flow/eco_patch.py --base $eco_dir/6_base.v --synth $eco_dir/1_synth.v \
+  --liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --registers {*}$register_patterns --patch $eco_dir/patch.txt --check $eco_dir/patch_check]
+
+# SNAPSHOT
+# Masters, places and pin lists before the edits, to find the cells that the ECO adds or moves
+# and the nets whose pins change. Netlist names drop the escapes of the database names.
+set old_cells [dict create]
+set inst_by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set inst_by_name [string map {\\\[ \[ \\\] \]} [$inst getName]] $inst
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set old_nets [dict create]
+set net_by_name [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK RESET}} {
+    dict set old_nets [$net getName] [net_pins $net]
+  }
+  dict set net_by_name [string map {\\\[ \[ \\\] \]} [$net getName]] $net
+}
+
+proc patch_net {name} {
+  global block net_by_name
+  if {![dict exists $net_by_name $name]} {
+    dict set net_by_name $name [odb::dbNet_create $block $name]
+  }
+  return [dict get $net_by_name $name]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# REMOVED REGISTERS
+# A register that the new netlist no longer has leaves its scan chain, which closes over it.
+set file [open $eco_dir/patch.txt]
+set patch [split [string trim [read $file]] \n]
+close $file
+set removed {}
+set removed_outputs {}
+foreach line $patch {
+  if {[lindex $line 0] ne "remove"} continue
+  set inst [dict get $inst_by_name [lindex $line 1]]
+  lappend removed [$inst getName]
+  set scan_net [[$inst findITerm SCD] getNet]
+  set output [[$inst findITerm Q] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      $iterm connect $scan_net
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_net
+  }
+  lappend removed_outputs [list $output [$inst getLocation]]
+  odb::dbInst_destroy $inst
+}
+
+# NEW CELLS AND DATA PINS
+set added {}
+foreach line $patch {
+  switch [lindex $line 0] {
+    cell {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $line 2]] [lindex $line 1]]
+      dict set inst_by_name [lindex $line 1] $inst
+      lappend added $inst
+    }
+    connect {
+      lassign $line - name pin net
+      [[dict get $inst_by_name $name] findITerm $pin] connect [patch_net $net]
+    }
+  }
+}
+
+# DEAD GATES
+# Gates of the old cones whose outputs no longer reach a load are removed, until none is left.
+set swept 0
+set progress 1
+while {$progress} {
+  set progress 0
+  set alive {}
+  foreach inst $old_cone {
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" &&
+          ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      lappend alive $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr swept
+    set progress 1
+  }
+  set old_cone $alive
+}
+
+# TIES
+# Where a removed register's output still has loads, a tie cell in the register's place holds it
+# at the reset value.
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set ties 0
+foreach entry $removed_outputs {
+  lassign $entry output place
+  if {[llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+    continue
+  }
+  set tie [odb::dbInst_create $block $tie_master eco_tie_$ties]
+  [$tie findITerm L_LO] connect $output
+  $tie setLocation {*}$place
+  $tie setPlacementStatus PLACED
+  lappend added $tie
+  incr ties
+}
+puts "registers removed: [llength $removed], cells added: [llength $added] ($ties ties), dead gates removed: $swept"
+
+# PLACEMENT
+# Each new cell starts at the mean place of the placed cells that it connects to, and the detailed
+# placer then finds it a site in the low-density area around the tap selector. Every other cell
+# stays where it is.
+set pending $added
+while {[llength $pending] > 0} {
+  set waiting {}
+  foreach inst $pending {
+    if {[$inst isPlaced]} continue
+    set places {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [$neighbour isPlaced]} {
+          lappend places [$neighbour getLocation]
+        }
+      }
+    }
+    if {[llength $places] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach place $places {
+      incr sum_x [lindex $place 0]
+      incr sum_y [lindex $place 1]
+    }
+    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $pending]} {
+    error "new cells without a placed neighbour: [llength $waiting]"
+  }
+  set pending $waiting
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REROUTE
+set changed_nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name]} {
+    if {[dict get $old_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK RESET}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK RESET} &&
+      (![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net])} {
+    dict set changed_nets $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO cells: [llength $added] added, $ties ties, $moved moved; nets changed: [dict size $changed_nets], wires destroyed: $rerouted"
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $report_dir/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set_thread_count $::env(NUM_CORES)
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+  set_thread_count $::env(NUM_CORES)
+}
+check_antennas -report_file $report_dir/6_eco_antennas.rpt
+
+# FILL AND FINAL DATABASE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement
+global_connect
+write_db $eco_dir/6_final.odb
+write_verilog -remove_cells $fill_cells $eco_dir/6_final.v
+write_sdc -no_timestamp $eco_dir/6_final.sdc
+
+# The keep-out's routing obstructions are left out of the DEF only, as in the base.
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $eco_dir/6_final.def
+
+# SCAN ORDER
+# The base's chains less the removed registers. Names are kept as the database writes them.
+set base_report [open $flow_dir/reports/scan_chains.txt]
+set chains {}
+foreach line [split [string trim [read $base_report]] \n] {
+  if {[regexp {^chain } $line]} {
+    lappend chains [list $line {}]
+  } elseif {[regexp {^\s+\d+ (.*)$} $line -> name] && $name ni $removed} {
+    lset chains end 1 [concat [lindex $chains end 1] [list $name]]
+  }
+}
+close $base_report
+set report [open $report_dir/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain header members
+  regsub {^(chain \d+ \S+) \d+} $header "\\1 [llength $members]" header
+  puts $report $header
+  set position 0
+  foreach member $members {
+    puts $report "  $position $member"
+    incr position
+  }
+}
+close $report
+
+# TIMING ON THE EXTRACTED LAYOUT
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $eco_dir/6_final.spef
+read_scaled_spef $eco_dir/6_final.spef 6_final
+timing_summary 6_final
+report_design_area
