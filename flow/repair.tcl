@@ -163,10 +163,78 @@ puts "reset tree buffers upsized to sg13g2_buf_8: $upsized"
 # sg13g2_dlygate4sd3_1 as its smallest buffer and drove 0.6 pF with it (run pass-4), so delay
 # cells are held back too until hold repair, which needs them.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+
+# Antenna diodes count as loads against the fanout limit of 8. In run pass-6 a round split a net
+# of four real loads and six diodes, and the new net broke the antenna rule. The diodes are
+# taken off their nets for repair_design and put back after it.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend diodes $iterm [$net getName]
+      $iterm disconnect
+    }
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20
+foreach {iterm name} $diodes {
+  $iterm connect [$block findNet $name]
+}
+
 repair_timing -setup -setup_margin 0.1
 unset_dont_use {sg13g2_dlygate*}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# LONG ROUTED NETS
+# repair_design plans its buffers on its own Steiner estimate (EST-0027), so a net that the
+# router took around a bank row keeps its extracted slew and capacitance. In run pass-6 two-pin
+# nets from the column gap ran 2.5 um of wire for 450 um of pin spread, and class 2 column-select
+# nets 3.2 mm. Each driver still over a limit on the extracted wires is made stronger: weak
+# buffers and single-strength flops are swapped, and any other driver gets an sg13g2_buf_8
+# beside it for its loads more than 50 um away.
+set limit_report $report_dir/long_nets_$::env(REPAIR_OUTPUT).rpt
+report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 100000 -digits 3 > $limit_report
+set long_nets [dict create]
+set file [open $limit_report]
+foreach line [split [read $file] \n] {
+  if {![string match "*VIOLATED*" $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {[llength $pin] != 1} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  dict set long_nets [$net getName] $net
+}
+close $file
+set stronger {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+set strengthened 0
+set buffered 0
+dict for {name net} $long_nets {
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isBlock]} continue
+  if {[dict exists $stronger $master]} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+    incr strengthened
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 50]} {
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $far] == 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $far \
+    -location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]] \
+    -buffer_name longbuf_[$net getId] -net_name longnet_[$net getId]
+  incr buffered
+}
+puts "long nets: [dict size $long_nets], drivers swapped: $strengthened, buffers added: $buffered"
 
 # LEGALIZATION
 # Only new and resized cells may move.
@@ -227,8 +295,9 @@ detailed_route -output_drc $report_dir/${output}_drc.rpt -drc_report_iter_step 5
 set_thread_count $::env(NUM_CORES)
 
 # ANTENNAS
-# Run pass-2 kept five antenna nets after one round, so up to three are allowed.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Run pass-2 kept five antenna nets after one round, and pass-6 one after three, so up to five
+# are allowed.
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $report_dir/${output}_drc.rpt -verbose 1
