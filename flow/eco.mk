@@ -1,4 +1,4 @@
-.PHONY: eco eco-synth
+.PHONY: eco eco-synth eco-picture
 
 # EDGE-REPLICATION ECO
 # The revision staghorn_eco patches a copy of the frozen sources, resynthesizes it as the base is
@@ -37,7 +37,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/config.mk constraints/func.sdc
 
 # ECO STAGE
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_BASE) $(ECO_DIR)/1_synth.v \
-    flow/setup.tcl flow/eco.tcl constraints/func.sdc
+    flow/setup.tcl flow/eco.tcl flow/eco_patch.py constraints/func.sdc
 	$(RUN) env ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG_DIR)/6_eco.log
 
 # GDS
@@ -49,3 +49,9 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.odb
 	  -rd in_files="$(STDCELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_LOG_DIR)/6_gds.log
+
+# The run record's picture is this one, copied to doc/images/eco_area.png.
+eco-picture: $(ECO_DIR)/eco_area.png
+
+$(ECO_DIR)/eco_area.png: $(ECO_DIR)/6_final.gds scripts/eco_picture.py
+	klayout -zz -rd gds_file=$< -rd boxes_file=$(ECO_DIR)/reports/eco_cells.txt -rd png_file=$@ -r scripts/eco_picture.py

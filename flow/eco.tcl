@@ -61,6 +61,31 @@ foreach cell [get_fanin -to $data_pins -only_cells] {
 }
 puts "changed registers: [llength $data_pins], gates in front of them: [llength $old_cone]"
 
+# TIMING OF THE OLD CONES
+# Arrival of every net in and around the old cones, and required time at each changed register,
+# at the slow corner, so that the patch reads nets early enough to keep setup met.
+proc latest {pin property} {
+  return [expr {max([get_property $pin ${property}_rise], [get_property $pin ${property}_fall])}]
+}
+set timing [open $eco_dir/patch_timing.txt w]
+set timed {}
+foreach inst $old_cone {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $timed [$net getName]]} continue
+    dict set timed [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    puts $timing "net [string map {\\ ""} [$net getName]] [latest $pin arrival_max]"
+  }
+}
+foreach pin $data_pins {
+  set required [expr {[latest $pin arrival_max] + [get_property $pin slack_max]}]
+  puts $timing "register [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] $required"
+}
+close $timing
+
 # LOGIC PATCH
 # The patch takes each function that the new netlist needs from the base where a net already
 # computes it, and copies the rest of the new cones. It is proved on the cones before use.
@@ -71,7 +96,8 @@ foreach register $registers {
 }
 puts [exec python3 flow/eco_patch.py --base $eco_dir/6_base.v --synth $eco_dir/1_synth.v \
   --liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  --registers {*}$register_patterns --patch $eco_dir/patch.txt --check $eco_dir/patch_check]
+  --registers {*}$register_patterns --timing $eco_dir/patch_timing.txt --patch $eco_dir/patch.txt \
+  --check $eco_dir/patch_check]
 
 # SNAPSHOT
 # Masters, places and pin lists before the edits, to find the cells that the ECO adds or moves
@@ -113,7 +139,27 @@ remove_fillers
 global_route -start_incremental
 
 # REMOVED REGISTERS
-# A register that the new netlist no longer has leaves its scan chain, which closes over it.
+# A register that the new netlist no longer has leaves its scan chain, which closes over it. Its
+# successor's scan input may sit behind hold buffers on the register's output, so the search
+# follows buffers and delay cells, and those it passes join the cells that may fall dead.
+proc scan_successors {net} {
+  global old_cone
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
+              [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      lappend old_cone $inst
+      set found [concat $found [scan_successors [[$inst findITerm X] getNet]]]
+    }
+  }
+  return [concat $found [$net getBTerms]]
+}
+
 set file [open $eco_dir/patch.txt]
 set patch [split [string trim [read $file]] \n]
 close $file
@@ -125,14 +171,11 @@ foreach line $patch {
   lappend removed [$inst getName]
   set scan_net [[$inst findITerm SCD] getNet]
   set output [[$inst findITerm Q] getNet]
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      $iterm connect $scan_net
+  foreach term [scan_successors $output] {
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
     }
-  }
-  foreach bterm [$output getBTerms] {
-    $bterm disconnect
-    $bterm connect $scan_net
+    $term connect $scan_net
   }
   lappend removed_outputs [list $output [$inst getLocation]]
   odb::dbInst_destroy $inst
@@ -156,6 +199,7 @@ foreach line $patch {
 
 # DEAD GATES
 # Gates of the old cones whose outputs no longer reach a load are removed, until none is left.
+set old_cone [lsort -unique $old_cone]
 set swept 0
 set progress 1
 while {$progress} {
@@ -208,42 +252,61 @@ foreach entry $removed_outputs {
 puts "registers removed: [llength $removed], cells added: [llength $added] ($ties ties), dead gates removed: $swept"
 
 # PLACEMENT
-# Each new cell starts at the mean place of the placed cells that it connects to, and the detailed
-# placer then finds it a site in the low-density area around the tap selector. Every other cell
-# stays where it is.
-set pending $added
+# Each new cell starts at the mean place of the placed cells that it connects to. Once all are
+# placed, three more passes pull each one toward its neighbours, new ones included. The detailed
+# placer then finds it a site in the low-density area around the tap selector, and every other
+# cell stays where it is.
+proc neighbour_centre {inst} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        lappend places [$neighbour getLocation]
+      }
+    }
+  }
+  if {[llength $places] == 0} {
+    return {}
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+set gates {}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    lappend gates $inst
+  }
+}
+set pending $gates
 while {[llength $pending] > 0} {
   set waiting {}
   foreach inst $pending {
-    if {[$inst isPlaced]} continue
-    set places {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour ne $inst && [$neighbour isPlaced]} {
-          lappend places [$neighbour getLocation]
-        }
-      }
-    }
-    if {[llength $places] == 0} {
+    set centre [neighbour_centre $inst]
+    if {$centre eq ""} {
       lappend waiting $inst
       continue
     }
-    set sum_x 0
-    set sum_y 0
-    foreach place $places {
-      incr sum_x [lindex $place 0]
-      incr sum_y [lindex $place 1]
-    }
-    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+    $inst setLocation {*}$centre
     $inst setPlacementStatus PLACED
   }
   if {[llength $waiting] == [llength $pending]} {
     error "new cells without a placed neighbour: [llength $waiting]"
   }
   set pending $waiting
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $gates {
+    $inst setLocation {*}[neighbour_centre $inst]
+  }
 }
 
 set locked {}
@@ -258,6 +321,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+set boxes [open $report_dir/eco_cells.txt w]
+foreach inst $added {
+  set box [$inst getBBox]
+  puts $boxes "[[$inst getMaster] getName] [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+}
+close $boxes
 
 # WIRES TO REROUTE
 set changed_nets {}

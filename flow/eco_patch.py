@@ -2,6 +2,7 @@
 """Logic patch of a functional ECO, from the base's final netlist and the resynthesized one."""
 import argparse
 import collections
+import math
 import random
 import re
 import subprocess
@@ -11,15 +12,19 @@ from pathlib import Path
 OUTPUTS = {"Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 PATTERNS = 4096
 ROUNDS = 40
+GATE_DELAY = 0.4                           # ns, a patch gate with its wire at the slow corner
+TIMING_MARGIN = 0.3                        # ns, kept on each changed register for routing
+MAX_GATES = 5                              # gates in series in front of a register
 
-# One cell for each AND or OR of two literals, by operation and the polarity of each input
+# One cell for each AND or OR of two literals, by operation and the polarity of each input. The
+# patch gates drive wires across the tap selector, so they are taken at twice the smallest drive.
 TWO_INPUT = {
-    ("and", True, True): ("sg13g2_and2_1", ("A", "B")),
-    ("and", False, False): ("sg13g2_nor2_1", ("A", "B")),
-    ("and", True, False): ("sg13g2_nor2b_1", ("B_N", "A")),
-    ("or", True, True): ("sg13g2_or2_1", ("A", "B")),
-    ("or", False, False): ("sg13g2_nand2_1", ("A", "B")),
-    ("or", True, False): ("sg13g2_nand2b_1", ("A_N", "B")),
+    ("and", True, True): ("sg13g2_and2_2", ("A", "B")),
+    ("and", False, False): ("sg13g2_nor2_2", ("A", "B")),
+    ("and", True, False): ("sg13g2_nor2b_2", ("B_N", "A")),
+    ("or", True, True): ("sg13g2_or2_2", ("A", "B")),
+    ("or", False, False): ("sg13g2_nand2_2", ("A", "B")),
+    ("or", True, False): ("sg13g2_nand2b_2", ("A_N", "B")),
 }
 
 
@@ -169,6 +174,7 @@ class Patch:
         for net in sorted(self.values):
             if design.support(net) <= design.usable:
                 self.existing.setdefault(self.values[net], net)
+        self.arrival = collections.defaultdict(lambda: math.inf, design.arrival)
         self.cells = []
         self.chosen = {}
         self.copied = []
@@ -179,7 +185,7 @@ class Patch:
             if self.values.get(base_data) == target:
                 self.data_nets[register] = base_data
                 continue
-            self.data_nets[register] = self.resubstitute(target)
+            self.data_nets[register] = self.resubstitute(target, design.required[register])
             if self.data_nets[register] is None:
                 self.data_nets[register] = self.need(synth.cells[register][1]["D"])
                 self.copied.append(register)
@@ -192,32 +198,38 @@ class Patch:
         self.cells.append((master, {**pins, self.output_pin[master]: net}))
         self.existing.setdefault(signature, net)
         self.values[net] = signature
+        self.arrival[net] = max(self.arrival[other] for other in pins.values()) + GATE_DELAY
         return net
 
     # RESUBSTITUTION
     # A new next state is first sought as a few gates over nets that the base already has, each
     # an AND or OR of two literals of either polarity, which is one cell of the kit. A function
     # need only be 1 on need1 and 0 on need0. Where the select logic changes little, the old
-    # next state with two or three gates in front is enough. A plan is a literal
-    # (signature, net, positive) or a gate ("and" or "or", plan, plan).
+    # next state with a few gates in front is enough. Only nets that arrive in time for the
+    # gates after them are read. A plan is a literal (signature, net, positive) or a gate
+    # ("and" or "or", literal, plan).
     def literals(self):
         for signature, net in self.existing.items():
             yield signature, net, True
             yield self.mask ^ signature, net, False
 
-    def find(self, need1, need0, depth):
+    def find(self, need1, need0, depth, limit, inner=False):
+        """A plan that is 1 on need1 and 0 on need0 and arrives by limit, with at most depth gates."""
         for literal in self.literals():
-            if need1 & ~literal[0] == 0 and literal[0] & need0 == 0:
+            delay = 0.0 if literal[2] or inner else GATE_DELAY
+            if need1 & ~literal[0] == 0 and literal[0] & need0 == 0 and self.arrival[literal[1]] + delay <= limit:
                 return literal
         if depth == 0:
             return None
+        early = sorted((entry for entry in self.literals() if self.arrival[entry[1]] <= limit - GATE_DELAY),
+                       key=lambda entry: self.arrival[entry[1]])
         if depth == 1:
-            covering = [entry for entry in self.literals() if need1 & ~entry[0] == 0]
+            covering = [entry for entry in early if need1 & ~entry[0] == 0]
             for index, first in enumerate(covering):
                 for second in covering[index:]:
                     if first[0] & second[0] & need0 == 0:
                         return "and", first, second
-            clear = [entry for entry in self.literals() if entry[0] & need0 == 0]
+            clear = [entry for entry in early if entry[0] & need0 == 0]
             for index, first in enumerate(clear):
                 for second in clear[index:]:
                     if need1 & ~(first[0] | second[0]) == 0:
@@ -226,15 +238,15 @@ class Patch:
 
         # The best few literals for the outer gate, by what they leave to the inner one
         options = []
-        for literal in self.literals():
+        for literal in early:
             if need1 & ~literal[0] == 0:
                 options.append(((literal[0] & need0).bit_count(), "and", literal, need1, need0 & literal[0]))
             if literal[0] & need0 == 0:
                 options.append(((need1 & ~literal[0]).bit_count(), "or", literal, need1 & ~literal[0], need0))
         for _, operation, literal, inner1, inner0 in sorted(options, key=lambda option: option[0])[:8]:
-            inner = self.find(inner1, inner0, depth - 1)
-            if inner:
-                return operation, literal, inner
+            plan = self.find(inner1, inner0, depth - 1, limit - GATE_DELAY, inner=True)
+            if plan:
+                return operation, literal, plan
         return None
 
     def realize(self, plan):
@@ -250,14 +262,14 @@ class Patch:
         master, pins = TWO_INPUT[(operation, first_positive, second_positive)]
         return value, self.add_cell(master, {pins[0]: first_net, pins[1]: second_net}, value), True
 
-    def resubstitute(self, target):
-        for depth in range(4):
-            plan = self.find(target, self.mask ^ target, depth)
+    def resubstitute(self, target, required):
+        for depth in range(MAX_GATES + 1):
+            plan = self.find(target, self.mask ^ target, depth, required - TIMING_MARGIN)
             if plan:
                 value, net, positive = self.realize(plan)
                 if positive and value == target:
                     return net
-                return self.add_cell("sg13g2_inv_1", {"A": net}, target)
+                return self.add_cell("sg13g2_inv_2", {"A": net}, target)
         return None
 
     # CONE COPY
@@ -313,6 +325,16 @@ class Design:
         self.usable = set(self.leaf_in_base.values())
         self.inputs = sorted(self.base.leaves(self.base_cone, self.base_registers) | self.usable)
         self.supports = {}
+
+        # Arrival of each base net and required time of each changed register at the slow corner
+        self.arrival = {}
+        self.required = {}
+        for line in Path(arguments.timing).read_text().splitlines():
+            kind, name, time = line.split()
+            if kind == "net":
+                self.arrival[name] = float(time)
+            else:
+                self.required[name] = float(time)
 
     def support(self, net):
         if net not in self.supports:
@@ -399,6 +421,7 @@ def main():
     parser.add_argument("--synth", required=True, help="the resynthesized netlist of the patched RTL")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--registers", nargs="+", required=True, help="patterns of the registers whose next state changes")
+    parser.add_argument("--timing", required=True, help="arrival of the base nets and required time of the registers")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--check", required=True, help="folder of the equivalence check")
     arguments = parser.parse_args()
@@ -431,6 +454,8 @@ def main():
     print(f"new cone: {sum(not design.synth.is_buffer(g) for g in design.synth_cone)} gates; "
           f"patch: {len(patch.cells)} cells, {len(patch.copied)} registers by cone copy")
     print(f"patched cone proved equal to the new netlist's after {len(counterexamples)} counterexamples")
+    for register, net in patch.data_nets.items():
+        print(f"  {register}: estimated arrival {patch.arrival[net]:.2f} ns, required {design.required[register]:.2f} ns")
 
 
 if __name__ == "__main__":
