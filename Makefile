@@ -1,6 +1,7 @@
 include flow/config.mk
 
 FLOW_DIR = build/flow
+ECO_DIR = build/eco
 LOG_DIR = $(FLOW_DIR)/logs
 ORFS_WORK = $(FLOW_DIR)/orfs
 SYNTH_DIR = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
