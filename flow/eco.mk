@@ -1,4 +1,4 @@
-.PHONY: eco eco-synth eco-picture
+.PHONY: eco eco-synth eco-picture eco-scan-shift-sim
 
 # EDGE-REPLICATION ECO
 # The revision staghorn_eco patches a copy of the frozen sources, resynthesizes it as the base is
@@ -38,6 +38,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/patched flow/config.mk constraints/func.sdc
 # ECO STAGE
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(ECO_BASE) $(ECO_DIR)/1_synth.v \
     flow/setup.tcl flow/eco.tcl flow/eco_patch.py constraints/func.sdc
+	mkdir -p $(ECO_LOG_DIR)
 	$(RUN) env ECO_DIR=$(ECO_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOG_DIR)/6_eco.log
 
 # GDS
@@ -55,3 +56,7 @@ eco-picture: $(ECO_DIR)/eco_area.png
 
 $(ECO_DIR)/eco_area.png: $(ECO_DIR)/6_final.gds scripts/eco_picture.py
 	klayout -zz -rd gds_file=$< -rd boxes_file=$(ECO_DIR)/reports/eco_cells.txt -rd png_file=$@ -r scripts/eco_picture.py
+
+# The scan chains of the ECO's netlist, in the order that its stage reports
+eco-scan-shift-sim: $(ECO_DIR)/6_final.v
+	$(RUN) scripts/scan_shift_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/scan_chains.txt 2>&1 | tee $(ECO_LOG_DIR)/scan_shift_sim.log

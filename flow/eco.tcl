@@ -40,6 +40,11 @@ proc timing_summary {stage} {
 read_scaled_spef $flow_dir/6_final.spef 6_base
 timing_summary 6_base
 
+# Netlists write database names without their escapes
+proc netlist_name {name} {
+  return [string map {\\ ""} $name]
+}
+
 # CHANGED REGISTERS
 # The next state of the select-code registers changes. Their fan-in cones in the base are the
 # gates that the patch may leave dead.
@@ -47,7 +52,7 @@ set registers {column_select_pending column_zero_pending tap_column_zero tap_row
 set data_pins {}
 foreach register $registers {
   foreach inst [$block getInsts] {
-    if {[string match "u_tap_select.$register\\\[*" [string map {\\ ""} [$inst getName]]]} {
+    if {[string match "u_tap_select.$register\\\[*" [netlist_name [$inst getName]]]} {
       lappend data_pins [get_pins [$inst getName]/D]
     }
   }
@@ -77,12 +82,12 @@ foreach inst $old_cone {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    puts $timing "net [string map {\\ ""} [$net getName]] [latest $pin arrival_max]"
+    puts $timing "net [netlist_name [$net getName]] [latest $pin arrival_max]"
   }
 }
 foreach pin $data_pins {
   set required [expr {[latest $pin arrival_max] + [get_property $pin slack_max]}]
-  puts $timing "register [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] $required"
+  puts $timing "register [netlist_name [get_full_name [get_cells -of_objects $pin]]] $required"
 }
 close $timing
 
@@ -101,12 +106,12 @@ puts [exec python3 flow/eco_patch.py --base $eco_dir/6_base.v --synth $eco_dir/1
 
 # SNAPSHOT
 # Masters, places and pin lists before the edits, to find the cells that the ECO adds or moves
-# and the nets whose pins change. Netlist names drop the escapes of the database names.
+# and the nets whose pins change.
 set old_cells [dict create]
 set inst_by_name [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  dict set inst_by_name [string map {\\\[ \[ \\\] \]} [$inst getName]] $inst
+  dict set inst_by_name [netlist_name [$inst getName]] $inst
 }
 proc net_pins {net} {
   set pins {}
@@ -124,7 +129,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK RESET}} {
     dict set old_nets [$net getName] [net_pins $net]
   }
-  dict set net_by_name [string map {\\\[ \[ \\\] \]} [$net getName]] $net
+  dict set net_by_name [netlist_name [$net getName]] $net
 }
 
 proc patch_net {name} {
@@ -199,6 +204,30 @@ foreach line $patch {
 
 # DEAD GATES
 # Gates of the old cones whose outputs no longer reach a load are removed, until none is left.
+# An antenna diode is no load. It is only disconnected here and removed after the antenna
+# rounds, because repair_antennas crashed (signal 11 in setDiodeLoc) once a diode had been
+# destroyed inside the incremental routing session.
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend found $iterm
+    }
+  }
+  return [concat $found [$net getBTerms]]
+}
+
+set loose_diodes {}
+proc destroy_net {net} {
+  global loose_diodes
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend loose_diodes [$iterm getInst]
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 set old_cone [lsort -unique $old_cone]
 set swept 0
 set progress 1
@@ -206,11 +235,15 @@ while {$progress} {
   set progress 0
   set alive {}
   foreach inst $old_cone {
-    set loaded 0
+    set outputs {}
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL" &&
-          ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    set loaded 0
+    foreach net $outputs {
+      if {[llength [loads $net]] > 0} {
         set loaded 1
       }
     }
@@ -218,11 +251,8 @@ while {$progress} {
       lappend alive $inst
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
+    foreach net $outputs {
+      destroy_net $net
     }
     odb::dbInst_destroy $inst
     incr swept
@@ -238,8 +268,8 @@ set tie_master [[ord::get_db] findMaster sg13g2_tielo]
 set ties 0
 foreach entry $removed_outputs {
   lassign $entry output place
-  if {[llength [$output getITerms]] == 0} {
-    odb::dbNet_destroy $output
+  if {[llength [loads $output]] == 0} {
+    destroy_net $output
     continue
   }
   set tie [odb::dbInst_create $block $tie_master eco_tie_$ties]
@@ -249,7 +279,8 @@ foreach entry $removed_outputs {
   lappend added $tie
   incr ties
 }
-puts "registers removed: [llength $removed], cells added: [llength $added] ($ties ties), dead gates removed: $swept"
+puts "registers removed: [llength $removed], cells added: [llength $added] ($ties ties), dead gates removed: $swept,\
+  antenna diodes left without a net: [llength $loose_diodes]"
 
 # PLACEMENT
 # Each new cell starts at the mean place of the placed cells that it connects to. Once all are
@@ -379,6 +410,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set_thread_count $::env(NUM_CORES)
 }
 check_antennas -report_file $report_dir/6_eco_antennas.rpt
+foreach diode $loose_diodes {
+  odb::dbInst_destroy $diode
+}
 
 # FILL AND FINAL DATABASE
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
