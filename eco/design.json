@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=disp_reset",
       "+test=both_resets",
-      "+test=random_resets +seed=11"
+      "+test=random_resets +seed=11",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -397,7 +397,13 @@ dict for {name net} $changed_nets {
 puts "ECO cells: [llength $added] added, $ties ties, $moved moved; nets changed: [dict size $changed_nets], wires destroyed: $rerouted"
 
 # ROUTING
+file delete $report_dir/congestion_eco.rpt
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# The router writes the report only where some edge overflows, so an empty one records none.
+if {![file exists $report_dir/congestion_eco.rpt]} {
+  close [open $report_dir/congestion_eco.rpt w]
+}
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set_thread_count $::env(NUM_CORES)

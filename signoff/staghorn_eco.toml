@@ -77,3 +77,18 @@ reason = "registers of the zero flags, constant 0 with edge replication and remo
 figure = "eco_cells_touched"            # standard cells added plus moved
 value = "cells_added + cells_moved"
 max = 200
+
+# PIN ORDER
+# The same committed files as the base's, so the two revisions' pin orders are equal to each other
+# and to each build.
+[[rebuilt]]
+committed = "pins/west_frame_store.txt"
+built = "build/eco/pins/west_frame_store.txt"
+
+[[rebuilt]]
+committed = "pins/east_display.txt"
+built = "build/eco/pins/east_display.txt"
+
+[[rebuilt]]
+committed = "pins/south_chip.txt"
+built = "build/eco/pins/south_chip.txt"
