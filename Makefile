@@ -73,10 +73,13 @@ scan-shift-sim: $(FLOW_DIR)/4_place.odb
 	$(RUN) scripts/scan_shift_sim.sh 2>&1 | tee $(LOG_DIR)/scan_shift_sim.log
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the bench and its mutants, then the flow through placement with its checks.
+# The model's tests, the bench and its mutants, the ECO revision's bench, then the flow through
+# placement with its checks.
 ci:
 	python3 model/test_model.py
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
+	$(MAKE) $(ECO_DIR)/src/patched
+	$(RUN) signoff run signoff/staghorn_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 8 2>&1 | tee build/signoff_ci_eco.log
 	$(MAKE) ci-flow
 
 include flow/backend.mk
