@@ -121,7 +121,8 @@ functional SDC:
 
 The negative setup is the base's recovery at the core reset synchronizer
 and a -0.015 ns matcher path, both unchanged by the ECO. Sign-off on eco-5
-(``--only logic`` and ``--only timing``) gave:
+(the logic and timing groups and every layout check but power and IR, with
+design, bench and goals) gave:
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +147,10 @@ and a -0.015 ns matcher path, both unchanged by the ECO. Sign-off on eco-5
        631 fF), none on an ECO net
    * - parasitics, corners, clocks, sdc, constrained, exceptions
      - pass
+   * - design, bench, placement, goals
+     - pass; eco_cells_touched (cells added plus moved) is 60 against 200
+   * - routing, antenna, grid, macros
+     - pass (the base's open antenna net has a diode now)
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +167,14 @@ and a -0.015 ns matcher path, both unchanged by the ECO. Sign-off on eco-5
      - 83 (24 registers, 59 gates)
    * - nets_rerouted
      - 367
+   * - antenna diodes added (not in cells_added)
+     - 27
+
+The stage's antenna round found 3 nets over the ratio and added 27
+sg13g2_antennanp diodes: 24 and 2 on two reset fan-out nets of the tap
+selector, rerouted because the removed registers hung on them, and 1 on the
+base's open antenna net net17853. Sign-off counts no diode among the added
+cells. Counted as cells, the ECO adds 87 and moves none.
 
 The 40 gates are 22 sg13g2_or2_2, 10 sg13g2_and2_2 and 8 sg13g2_nor2b_2, and
 most of them sit in one cluster in the middle band. The ties stand where the
@@ -181,9 +194,7 @@ scan order report.
 Not checked
 -----------
 
-- The layout and deck groups (placement, routing, antenna, grid, power, IR,
-  DRC, LVS) were not run on eco-5. The stage's own check_antennas found no
-  violation after its antenna round.
+- Power, IR drop and the decks (DRC, LVS) were not run on eco-5.
 - Gate-level simulation, coverage and mutants of the ECO revision.
 - The ECO on a base built from the current RTL. It must run there unchanged,
   and its patch and figures will differ.
