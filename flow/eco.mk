@@ -1,4 +1,4 @@
-.PHONY: eco eco-synth eco-picture eco-scan-shift-sim
+.PHONY: eco eco-synth eco-picture
 
 # EDGE-REPLICATION ECO
 # The revision staghorn_eco patches a copy of the frozen sources, resynthesizes it as the base is
@@ -56,7 +56,3 @@ eco-picture: $(ECO_DIR)/eco_area.png
 
 $(ECO_DIR)/eco_area.png: $(ECO_DIR)/6_final.gds scripts/eco_picture.py
 	klayout -zz -rd gds_file=$< -rd boxes_file=$(ECO_DIR)/reports/eco_cells.txt -rd png_file=$@ -r scripts/eco_picture.py
-
-# The scan chains of the ECO's netlist, in the order that its stage reports
-eco-scan-shift-sim: $(ECO_DIR)/6_final.v
-	$(RUN) scripts/scan_shift_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/scan_chains.txt 2>&1 | tee $(ECO_LOG_DIR)/scan_shift_sim.log
