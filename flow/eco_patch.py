@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Logic patch of a functional ECO, from the base's final netlist and the resynthesized one."""
 import argparse
 import collections
 import math

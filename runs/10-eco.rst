@@ -119,8 +119,8 @@ functional SDC:
      - +0.072
      - +0.074
 
-The negative setup is the base's recovery at the core reset synchronizer
-and a -0.015 ns matcher path, both unchanged by the ECO. Sign-off on eco-5
+The negative setup is the recovery at the core reset synchronizer and a
+-0.015 ns matcher path, both present in the base and away from the change. Sign-off on eco-5
 (the logic and timing groups and every layout check but power and IR, with
 design, bench and goals) gave:
 
@@ -188,8 +188,8 @@ Ties outside the frame are not shown.
 
 The scan chains lost 24 flops (chain 0 to 7: 1,028, 1,023, 1,033, 1,034,
 1,031, 1,032, 1,030 and 1,034, chain 8 unchanged at 90).
-``make eco-scan-shift-sim`` passes on the eco-5 netlist with the stage's
-scan order report.
+scripts/scan_shift_sim.sh passes on the eco-5 netlist with the stage's scan
+order report, as ``make eco-scan-shift-sim`` runs it.
 
 Not checked
 -----------
