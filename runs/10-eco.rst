@@ -1,4 +1,4 @@
-Edge-replication ECO on the pass-6 database (runs eco-1 to eco-5)
+Edge-replication ECO on the pass-6 database (runs eco-1 to eco-6)
 ==================================================================
 
 The revision staghorn_eco reads every bicubic tap from inside the frame,
@@ -89,8 +89,11 @@ Runs
      - repair_antennas crashed (signal 11 in setDiodeLoc); diodes are now
        disconnected and removed after the antenna rounds
    * - eco-5
-     - as committed, from an empty ECO folder
+     - as below, from an empty ECO folder
      - routed, met; the figures below
+   * - eco-6
+     - the committed scripts (name handling and congestion record tidied)
+     - the same patch, places, scan order and stage figures as eco-5
 
 Eco-5
 -----
