@@ -30,8 +30,6 @@ set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] sca
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set disp_scan_inputs [get_ports {scan_in[8]}]
 set disp_scan_outputs [get_ports {scan_out[8]}]
-set core_controls [get_ports {rst_core_n test_mode scan_en}]
-set disp_controls [get_ports rst_disp_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {s_axis_* m_axis_tready scan_in[*] rst_core_n rst_disp_n test_mode scan_en}]
@@ -65,11 +63,18 @@ set_input_delay {*}$disp_outside -min 0.0 $disp_scan_inputs
 set_output_delay {*}$disp_outside -max 10.0 $disp_scan_outputs
 set_output_delay {*}$disp_outside -min 0.0 $disp_scan_outputs
 
-# resets and test controls
-set_input_delay {*}$core_outside -max 6.0 $core_controls
-set_input_delay {*}$core_outside -min 0.0 $core_controls
-set_input_delay {*}$disp_outside -max 6.0 $disp_controls
-set_input_delay {*}$disp_outside -min 0.0 $disp_controls
+# test controls
+set_input_delay {*}$core_outside -max 6.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
+
+# resets
+# A reset pin's 6.0 ns budget counts from the ideal clock edge, since the bound on its path
+# below leaves the tree out at capture. Counted from the mean arrival at launch, the tree's
+# 2.4 ns at the slow corner fell on the reset path alone, which kept 0.3 ns of the period.
+set_input_delay -clock clk_core -max 6.0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_disp -max 6.0 [get_ports rst_disp_n]
+set_input_delay -clock clk_disp -min 0.0 [get_ports rst_disp_n]
 
 # CROSSINGS
 # The clocks are asynchronous and meet only at the output FIFO, through Gray pointers and
@@ -84,10 +89,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_disp]
 set_false_path -hold -from [get_clocks clk_disp] -to [get_clocks clk_core]
 
 # RESETS
-# The reset pins are timed as clocked inputs of their domain's reset synchronizer, with the
-# 6.0 ns budget above counted from the mean clock arrival. Recovery and removal at the
-# synchronizer are checked against that same clock, so the tree's latency counts at launch
-# and at capture alike, and hold repair meets removal.
+# The reset pins assert asynchronously and are released through the reset synchronizers, so
+# their paths get the crossing bound in place of a clocked check. Launch and capture both leave
+# the tree out: 6.0 ns outside and at most 2.695 ns inside, recovery included.
+set_max_delay -ignore_clock_latency 8.695 -from [get_ports {rst_core_n rst_disp_n}]
+# An asynchronous reset has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_disp_n}]
 
 # SCAN PORTS
 # The scan ports carry data only in shift mode, where scan_en selects the SCD pins. In this

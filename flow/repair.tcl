@@ -211,7 +211,8 @@ set stronger {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 s
 set strengthened 0
 set buffered 0
 dict for {name net} $long_nets {
-  set driver [[$net getFirstOutput] getInst]
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
   set master [[$driver getMaster] getName]
   if {[[$driver getMaster] isBlock]} continue
   if {[dict exists $stronger $master]} {
@@ -235,6 +236,38 @@ dict for {name net} $long_nets {
   incr buffered
 }
 puts "long nets: [dict size $long_nets], drivers swapped: $strengthened, buffers added: $buffered"
+
+# SRAM OUTPUTS
+# An SRAM output may drive 64 fF. In run pass-7 a capture register sat 250 um from its pin, the
+# repair had left 64.3 fF on the wire, and sign-off read 64.8. Each SRAM output whose net
+# carries more than 90% of the limit gets an sg13g2_buf_4 at the pin for all its loads.
+set pin_buffers 0
+set net_report $report_dir/sram_output_net.rpt
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set name [string map {\\ ""} [$net getName]]
+    report_net -corner slow -digits 4 $name > $net_report
+    set file [open $net_report]
+    set text [read $file]
+    close $file
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> capacitance] || $capacitance <= 0.9 * 0.064} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name pinbuf_[$net getId] -net_name pinnet_[$net getId]
+    incr pin_buffers
+  }
+}
+puts "SRAM outputs buffered at the pin: $pin_buffers"
 
 # LEGALIZATION
 # Only new and resized cells may move.
