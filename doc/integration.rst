@@ -38,9 +38,10 @@ Views
 -----
 
 ``make gds views pins`` writes the hand-off set of the base revision from its
-final database in ``build/flow``. These targets take the build folder from
-``FLOW_DIR``, so with ``FLOW_DIR=build/eco`` they write the ECO revision's set
-from its own final database, under the same names in ``build/eco``.
+final database in ``build/flow``. ``make eco`` builds the ECO revision's final
+database and GDS in ``build/eco`` from the base's, and
+``make views pins FLOW_DIR=build/eco -o build/eco/6_final.odb`` writes its set
+under the same names there (``make signoff`` does both).
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +291,15 @@ with little logic between.
 Inputs are modelled as driven by sg13g2_buf_4. In functional mode the
 clocks run at 8.695 ns (clk_core) and 13.468 ns (clk_disp), with setup
 uncertainty of 0.261 and 0.405 ns. In scan shift both run at 40 ns with
-1.2 ns. Hold uncertainty is 0.05 ns throughout. Each reset pin is timed as a
-clocked input of its domain's reset synchronizer. Run pass-6 missed
-recovery from rst_core_n by 0.099 ns on two endpoints, and that item is
-open.
+1.2 ns. Hold uncertainty is 0.05 ns throughout.
+
+A reset pin asserts asynchronously and is released through its domain's
+two-flop reset synchronizer. Its release must reach the pin at most 6.0 ns
+after the edge of its clock at the chip's clock pin, and the block takes at
+most the remaining 2.695 ns to the synchronizer, recovery included. Removal
+has no check, since the synchronizer resolves a release close to the edge.
+Each reset must stay asserted for the minimum length that the interface
+document gives, which covers the other domain's synchronizer.
 
 Test
 ----

@@ -213,3 +213,63 @@ and taps plus macros, over the core.
      - 52.2%
      - 2,729 x 1,819
      - 08-final-pass
+   * - pass-7a
+     - 8f65e44
+     - make signoff in a clean checkout; stopped in the first repair round
+     - -2.731 (global route)
+     - -93.029
+     - -0.565 (global route, fast)
+     - 0
+     -
+     -
+     -
+     - 2,729 x 1,819
+     - 09-closure
+   * - pass-7
+     - d1332d1
+     - make signoff from pass-7a's routed database, complete
+     - +0.123 (repair); sign-off recovery met, port skew of the disp reset synchronizer over
+     - 0.000
+     - +0.030
+     - 0
+     - 0
+     - 54,393
+     -
+     - 2,729 x 1,819
+     - 09-closure
+   * - reset-A
+     - 8f65e44 (SDC only)
+     - signoff run --only on pass-6's layout, reset as a clocked input
+     - +0.245 (recovery +1.863)
+     -
+     - -0.236 (removal, before hold repair)
+     -
+     -
+     -
+     -
+     - 2,729 x 1,819
+     - 09-closure
+   * - reset-B
+     - 7362751 (SDC only)
+     - signoff run --only on pass-7's layout, reset bounded from the ideal edge
+     - +0.325 (recovery +1.006)
+     -
+     - +0.055
+     -
+     -
+     -
+     -
+     - 2,729 x 1,819
+     - 09-closure
+   * - eco-5, eco-6
+     - 9109f6d, 4738597
+     - make eco on pass-6's final database
+     - -0.120 (stage, slow)
+     - -0.255
+     - +0.032
+     - 0
+     -
+     - 60 added, 0 moved
+     -
+     - 2,729 x 1,819
+     - 10-eco
