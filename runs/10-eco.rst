@@ -194,6 +194,34 @@ The scan chains lost 24 flops (chain 0 to 7: 1,028, 1,023, 1,033, 1,034,
 scripts/scan_shift_sim.sh passes on the eco-5 netlist with the stage's scan
 order report, as ``make eco-scan-shift-sim`` runs it.
 
+Bench of the ECO revision
+-------------------------
+
+The ECO bench comes from the base bench by ``eco/staghorn_tb.patch``, which
+changes only the expectation file that each case reads, from
+``NAME.expect.hex`` to ``NAME.eco.expect.hex``. ``tests/gen_cases.py`` writes
+both through the model, the first with the base rule (taps outside the frame
+read 0) and the second with edge replication. Streams and bench programs are
+shared, so every base case also runs as an ECO case. The ``edges`` case adds
+three frames (64 x 64, 1024 x 64 and 64 x 96) whose border points are
+registered 3 to 4 pixels outward, so that taps fall beyond all four edges
+and corners, up to 5 pixels out. The bench runs the eleven base cases and
+``edges``, and checks every output bit.
+
+On the base RTL all twelve runs of the ECO bench fail at their first output
+beat, for example::
+
+  mismatch in frame 0 beat 0 (row 0 word 0)
+    expected 7436 7473 73c3 7232 last 0 user 1
+    got      ffff ffff ffff ffff last 0 user 1
+  BENCH FAIL test=edges output mismatch, frame 0 beat 0 (at 86678.485 ns, core cycle 9968)
+
+On the patched RTL all twelve pass (sign-off ``bench`` of staghorn_eco, 16
+of 16 items). The matcher never registers more than 4 pixels, so the
+outermost tap rows and columns (-6 and W + 5) are read only with zero
+weight, and the bench reaches -5 and W + 4. The full 4.5-pixel range is
+covered by the model's unit tests of the four edges and the four corners.
+
 Not checked
 -----------
 
