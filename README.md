@@ -9,7 +9,13 @@ of a 32-pixel grid) and a subpixel parabola fit, warps the mask with a
 Catmull-Rom bicubic filter, subtracts it from the contrast frame in the log
 domain and sends the result through an asynchronous FIFO to a second 64-bit
 AXI4-Stream. clk_core runs at 115 MHz, the output side at 74.25 MHz. The
-block is one flat design of about 54,400 routed cells around ten SRAM macros.
+block is one flat design of about 54,400 placed cells around ten SRAM
+macros.
+
+It ships in two revisions. The base revision, staghorn, reads a bicubic tap
+outside the frame as zero. The ECO revision, staghorn_eco, reads the nearest
+edge pixel instead; it is made by a scripted ECO on the base's routed
+database and differs from it in 60 added cells.
 
 ![routed layout, Metal2 to Metal5, run pass-6](doc/images/layout.png)
 
@@ -19,112 +25,105 @@ keep-out is the clear square right of centre, crossed only on Metal5.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run through from a
-clean checkout in runs pass-2 (commit 2253a6b) and pass-3 (commit 70a0c4a),
-and in run pass-6 (commit 1fc172f) from the routed database of pass-5
-(commit d4786e4), whose stages up to routing are the same. The figures here
-come from pass-6 unless a row says otherwise. Its verdict was:
-
-    SIGNOFF FAIL staghorn (not signed off): 24 passed; failed: antenna, clocks;
-    open: slack, electrical
-
-`clocks` failed only because a pending row for clock slew had nothing left
-under it; that row is removed since. Setup and hold are met in both modes at
-every corner. DRC, LVS, IR drop, grid, routing, crossings, equivalence,
-gate-level simulation, the RTL comparison, coverage, mutants, power and the
-throughput goal pass. Every miss stands in `signoff/pending` with its
-figure, and the run records in `runs/` give the diagnosis of each.
-
-The RTL is frozen at commit ad8ae53. The outline derived from the routed
-cell area of pass-2 is 2,729 x 1,819 um (plan, section RTL freeze); pass-3
-and pass-6 used it, and pass-6 routed at 52.2%.
+The design is **not signed off** yet. The release run, release-1, is
+`make signoff SIGNOFF_FLAGS=--record` for both revisions from an empty build
+folder at commit b6b006f; its results are not in this file yet. Until then
+the figures below come from run pass-7 (commits 8f65e44 and d1332d1, the
+base) and reset-B (7362751, the present reset constraint on pass-7's
+layout), and for the ECO revision from eco-5 on pass-6's database. Pass-7's
+sign-off passed every check except the port skew of the display reset
+synchronizer, which the reset constraint of 7362751 removes (reset-B), and
+one SRAM output at 64.8 fF against 64, which the repair of 7362751 buffers.
+Run records 09-closure and 10-eco give the details.
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and the review
-  table (`doc/design_review.rst`), including the review of the change made
-  after the first routed pass (C1 to C4).
-- Bit-exact reference model, full RTL, self-checking bench of eleven runs.
-  CI runs the model's tests, `signoff run --only
-  lock,design,bench,coverage,mutants`, and the flow through placement with
+- Specification (`doc/interface.rst`, with the ECO revision's edge rule),
+  plan (`doc/plan.rst`) and the review table (`doc/design_review.rst`,
+  including C1 to C5 for the changes after the first routed pass).
+- Bit-exact reference model with both edge rules, full RTL, and a
+  self-checking bench of twelve runs for each revision. CI runs the model's
+  tests, `signoff run --only lock,design,bench,coverage,mutants` on the
+  base, the bench of the ECO revision, and the flow through placement with
   its checks and `signoff run --early`.
 - Constraints for both modes, and the flow from synthesis through scan,
   floorplan, grid, placement, clock tree, routing, the scripted repair on the
   routed database, fill, GDS and views.
-- `make signoff` with the sign-off command and the project's scripts.
-- Own scripts on the routed layout of pass-6: the scan shift simulation
-  through all nine chains and the four-state simulation of the final netlist
-  pass; the floorplan check on the placed and the routed layout (keep-out
-  free of cells and of Metal1 to Metal4 shapes, pin sides, macro
-  orientations, chains, layers) passes; the macro clock advance passes at
-  the slow corner with hold met at both; utilization, delay cells at macro
-  inputs and channel overflow pass.
-- Setup and hold at the slow and fast corners in both modes.
-- RTL freeze with the derived outline.
+- The ECO revision: the patch in `eco/`, the ECO stage (`make eco`) on the
+  base's final database, its sign-off configuration with the frozen base.
+- Hand-off views of both revisions (`make views`), and the pin-order files
+  for both neighbours in `pins/`, which sign-off compares with every build.
+- The four classes that pass-6 left open: recovery from the reset pins,
+  slew and capacitance on long routed nets, the antenna net, and the
+  placed-cell check (run record 09-closure).
 
 Open:
-- Recovery from the core reset pin misses by 0.099 ns on two endpoints. Its
-  6.0 ns budget counts from the mean register clock arrival (about 2.4 ns at
-  the slow corner) inside the 8.695 ns bound, which leaves 0.3 ns for the
-  input buffer and the synchronizer's recovery. A shorter tree is the likely
-  fix and has not been tried.
-- Electrical: 5 pins over slew on two-pin nets from the south channel to the
-  middle band, and 7 over capacitance on class 2 column-select registers and
-  their fan-out buffers. The repair left those nets alone; the cause is not
-  found.
-- Antennas: one net over the ratio (252.5 against 200).
-- The size: 54,438 routed cells against the planned 31,000. The estimate
-  was corrected from the first synthesis (run record 01-first-synthesis);
-  the locked ceiling of 62,000 cells holds.
-- pass-6 started from pass-5's routed database rather than from an empty
-  build folder; a run of `make signoff` from an empty folder at the final
-  commit has not been made.
-- One mutant survives in the draw (29 of 30 caught over all modules, 20 of
-  20 in control logic): an inverted condition in the shift field
-  (`~last_column` in the logic of `segment_load`) that a wider condition
-  always covers, so it only adds a cycle that the warp never waits for with
-  5 multipliers. No test at the ports can see it; it is listed here as a
-  known weakness of the bench.
-- Weakness found by reasoning: the line banks' `mask_ready` is decoded from
-  the warp's stage state and reaches the unpacker's beat counter in the same
-  cycle, across the die. Pass-2 missed setup by 0.885 ns on that path, and
-  only strong buffers close it now; a registered ready in the line banks
-  would remove it and is not made.
+- No run has yet given SIGNOFF PASS; release-1 is the run meant to.
+- One mutant of the draw survives: `~last_column` in the segment load of
+  the shift field (`segment_load`). A segment boundary always lies left of
+  the last block, so the inverted term is never true, and every segment load
+  waits one cycle in SEGMENT_WAIT instead. The warp never takes a pixel shift
+  in the cycle after it took one, at 4 cycles a pixel (5 multipliers) or at
+  2 (10 multipliers), and the next blend is needed at least 32 pixels later,
+  so the delay reaches no output. A bench build at 10 multipliers with the
+  mutation passed all eleven base runs with port traces equal to the
+  unmutated build, and a bounded model check of the shift field's handshakes
+  found no difference to depth 209; no unbounded proof finished. We take the
+  mutant to be equivalent, and it stays listed as a survivor.
+- Weakness found in pass-7's timing: the unpacker's beat counter still
+  takes the contrast FIFO's ready from the warp's head pointer across the
+  die in one cycle (+0.739 ns at the slow corner), the same form that
+  `mask_ready` had before C5.
+- Weakness found by a probe: at 10 multipliers, a configuration packet that
+  arrives 50 cycles after a frame was cut by a malformed packet gives one
+  beat with a wrong tlast, because the flush cycle pushes a beat after the
+  width has changed. The RTL before C5 fails the same way, no committed test
+  reaches it, and the shipped value of `MULTIPLIERS` is 5.
+- The flush term of `bank_read_next` cannot be seen at the ports (a missing
+  term only stalls one mask write for a cycle); it rests on the case
+  analysis of review row C5.
+- The placed count, 54,393 in pass-7, is far above the specification's
+  estimate of 31,000 (see the table). The plan corrects the estimate from
+  the first synthesis, and the locked ceiling of 62,000 cells holds.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.245 ns | pass-6 sign-off |
-| recovery | met | -0.099 ns (2 endpoints, core reset pin) | pass-6 sign-off |
-| hold | met at every corner | +0.062 ns (fast) | pass-6 sign-off |
-| clk_disp | 74.25 MHz, asynchronous | +4.098 ns setup | pass-6 sign-off |
-| modes | func and shift | both timed at slow, typical and fast | pass-6 sign-off |
-| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | pass-6 sign-off |
-| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` passes | pass-6 sign-off |
-| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | bench `workload` |
-| 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | bench `narrow` |
-| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | pass-6 |
-| utilization | 52% routed | 52.2% | pass-6, `check_layout.tcl` |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | pass-6, `check_floorplan.tcl` on the routed layout |
-| layers | signals Metal1 to Metal5, no TopMetal2 | Metal2 to Metal5 used, `routing` passes | pass-6 |
-| static IR drop | 3% per rail | `ir` passes | pass-6 sign-off |
-| global-route overflow | none in any macro channel | 0 on every layer | pass-5 routing, `check_layout.tcl` |
-| DRC, LVS | clean | both pass | pass-6 sign-off |
-| scan | full scan, 9 chains | 9 chains, shift simulation passes | pass-6 |
-| placed cells | about 31,000 | 54,438 | pass-6 |
-| macro input delay cells | at most about 760 | 611 | pass-6, `check_layout.tcl` |
-| power | | 44.3 mW on the workload | pass-6 sign-off |
-| coverage | 90% lines and branches | `coverage` passes | pass-6 sign-off |
-| mutants | 26 of 30, 14 of 20 | `mutants` passes, one survivor (18) | pass-6 sign-off |
+## Targets and results
+
+Figures for the base revision from pass-7 (and reset-B for the reset
+timing), for the ECO revision from eco-5.
+
+| target | specification | staghorn | staghorn_eco | run |
+|---|---|---|---|---|
+| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.325 ns | +0.246 ns | reset-B; eco-5 |
+| reset recovery | met | +1.006 ns | -0.092 ns (pass-6 base constraint) | reset-B; eco-5 |
+| hold | met at every corner | +0.055 ns | +0.058 ns | reset-B; eco-5 |
+| modes | func and shift | both timed at slow, typical and fast | the same | pass-7; eco-5 |
+| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | `sdc` passes | reset-B; eco-5 |
+| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` and `clocks` pass | `sdc` passes | reset-B; eco-5 |
+| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | the same | bench `workload` |
+| 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same | bench `narrow` |
+| slew and capacitance | Liberty limits | 0 and 1 pin over (an SRAM output, 64.8 fF) | 5 and 7 (pass-6 base) | pass-7; eco-5 |
+| antennas | none | none | none | pass-7; eco-5 |
+| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | the same, frozen | pass-7 |
+| utilization | 52% routed | 52.2% (pass-6) | | pass-6 |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | | pass-6 |
+| static IR drop | 3% per rail | `ir` passes | not run | pass-6 |
+| global-route overflow | none in any macro channel | 0 on every layer | | pass-7 |
+| DRC, LVS | clean | LVS passes (pass-7); DRC passes (pass-6) | not run | pass-6, pass-7 |
+| scan | full scan, 9 chains | 9 chains, shift simulation passes | 24 flops fewer, shift simulation passes | pass-6; eco-5 |
+| placed cells | about 31,000 | 54,393 (plan's corrected estimate 50,500 within 10%) | 60 added, 83 removed | pass-7; eco-5 |
+| ECO cells | at most 200 added or moved | | 60 added, 0 moved | eco-5 |
+| power | | 44.3 mW on the workload (pass-6) | not run | pass-6 |
 
 ## Documents
 
 - `doc/plan.rst`: the implementation plan (targets, clocks, units, cycle
   budget, memory read path, floorplan, clock tree, power, scan).
 - `doc/interface.rst`: ports, packets, arithmetic, request ordering and
-  resets, fully enough to verify from.
+  resets, fully enough to verify from, with the ECO revision's edge rule.
 - `doc/units.rst`: units and the signals between them.
-- `doc/integration.rst`: views, pin order, supplies, port timing.
-- `doc/design_review.rst`: faults found in the plan, their fixes and the
-  tests that cover them.
+- `doc/integration.rst`: revisions, views, pin order, supplies, keep-out,
+  port timing and reset rules.
+- `doc/design_review.rst`: faults found in the plan and later changes, their
+  fixes and the tests that cover them.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Layout of the repository
@@ -132,20 +131,22 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `staghorn_pkg` holds `MULTIPLIERS` |
+| `eco/` | the ECO revision's patches of the RTL and the bench, and its design file |
 | `model/` | bit-exact reference model (Python) and its unit tests |
 | `tb/`, `tests/` | self-checking testbench; cases generated by `tests/gen_cases.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
-| `scripts/` | the project's own checks and simulations |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `scripts/` | the project's own checks, simulations and pictures |
+| `pins/` | pin order for the neighbours, generated by `scripts/pin_order.tcl` |
+| `signoff/` | sign-off configurations of both revisions and the specification's locked limits |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is
 the project's sign-off: only its SIGNOFF PASS signs the design off. It also
 uses OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog, KLayout and Python 3 with NumPy, and the IHP
-SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+Verilator 5, Icarus Verilog, KLayout, GNU patch and Python 3 with NumPy, and
+the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Commands
 
@@ -154,22 +155,20 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's unit tests, `signoff run signoff/staghorn.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with the
-floorplan, scan and select-register checks and the macro clock advance, and
-`signoff run --early` on the placed database. It takes about 8 minutes on
-15 cores.
+lock,design,bench,coverage,mutants`, the ECO revision's bench, the flow
+through placement with the floorplan, scan and select-register checks and
+the macro clock advance, and `signoff run --early` on the placed database.
+It takes about 10 minutes on 15 cores.
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
     make repair         three rounds of repair on the routed database
     make gds            fill, final database and GDS
-    make views          LEF, Liberty, netlist, SPEF and SDC for hand-off
-    make signoff        all of the above from a clean checkout, then the
-                        sign-off command and the project's scripts; it fails
-                        if any of them fails (SIGNOFF_FLAGS=--record renews
-                        runs/signoff.csv)
-
-The whole of `make signoff` took 2 h 7 min in run pass-2 (flow stages at 4
-threads, detailed routing at 8, sign-off at 8 jobs).
+    make views pins     LEF, Liberty, netlist, SPEF and SDC, and the pin order
+    make eco            the ECO revision from the base's final database
+    make signoff        all of the above for both revisions from a clean
+                        checkout, then the sign-off command and the project's
+                        scripts on each; it fails if any of them fails
+                        (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 
 Build products go to `build/`, which may be a link to a larger disk.
