@@ -187,8 +187,27 @@ Figures
      - 54,438
      - 54,393
 
-Pass-7's sign-off gave ``antenna`` and ``slack`` as failed only because
-their pending rows had nothing left under them, ``electrical`` open on the
-SRAM output above, and ``clocks`` failed on the port skew of form A. Not
-judged in pass-7: the form-B constraint through the whole flow and the SRAM
-output rule, both first built in the release run.
+Pass-7's sign-off took 44 minutes and gave::
+
+  SIGNOFF FAIL staghorn (not signed off): 25 passed; failed: antenna, slack, clocks, record;
+  open: electrical; not applicable: lock, frozen, levels, faults
+
+``antenna`` and ``slack`` failed only because their pending rows had nothing
+left under them, ``electrical`` was open on the SRAM output above, ``clocks``
+failed on the port skew of form A, and ``record`` on figures that moved since
+pass-6 (setup slack, wire length, the exceptions of the reset constraint, and
+the new ``die_aspect``). DRC, LVS, IR drop, power (44.13 mW), gate-level
+simulation, the RTL comparison, mutants, coverage and the goals passed. Of
+the project's scripts, the floorplan check on the placed and routed layout,
+the layout check (54,393 cells, 52.2%, 512 delay cells at macro inputs, no
+channel overflow), the routed macro advance, the scan shift simulation and
+the four-state simulation passed.
+
+The ECO stage ran on pass-7's final database as well (run eco-7, commit
+7362751): 58 cells added, none moved, setup +0.122 ns and hold +0.030 ns at
+the stage, against +0.123 and +0.030 for the base. Its sign-off passed
+every check it reached but ``electrical``, which failed on the base's SRAM
+output above.
+
+Not judged in pass-7: the form-B constraint through the whole flow and the
+SRAM output rule, both first built in the release run.

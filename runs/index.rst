@@ -273,3 +273,15 @@ and taps plus macros, over the core.
      -
      - 2,729 x 1,819
      - 10-eco
+   * - eco-7
+     - 7362751
+     - make eco on pass-7's final database
+     - +0.122 (stage, slow)
+     - 0.000
+     - +0.030
+     - 0
+     -
+     - 58 added, 0 moved
+     -
+     - 2,729 x 1,819
+     - 09-closure
