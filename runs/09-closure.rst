@@ -205,9 +205,11 @@ the four-state simulation passed.
 
 The ECO stage ran on pass-7's final database as well (run eco-7, commit
 7362751): 58 cells added, none moved, setup +0.122 ns and hold +0.030 ns at
-the stage, against +0.123 and +0.030 for the base. Its sign-off passed
-every check it reached but ``electrical``, which failed on the base's SRAM
-output above.
+the stage, against +0.123 and +0.030 for the base. Its sign-off gave
+``SIGNOFF FAIL staghorn_eco (not signed off): 29 passed; failed: electrical,
+record``: ``electrical`` on the base's SRAM output above, and ``record``
+because no figures of staghorn_eco had been recorded yet. DRC, LVS, equiv,
+rtl, frozen, slack, clocks and the goals passed.
 
 Not judged in pass-7: the form-B constraint through the whole flow and the
 SRAM output rule, both first built in the release run.
