@@ -15,26 +15,28 @@ macros.
 It ships in two revisions. The base revision, staghorn, reads a bicubic tap
 outside the frame as zero. The ECO revision, staghorn_eco, reads the nearest
 edge pixel instead; it is made by a scripted ECO on the base's routed
-database and differs from it in 60 added cells.
+database and differs from it in 58 added cells.
 
-![routed layout, Metal2 to Metal5, run pass-6](doc/images/layout.png)
+![routed layout, Metal2 to Metal5, run release-1](doc/images/layout.png)
 
-The picture shows the routed layout of run pass-6: the ten SRAMs in orange,
+The picture shows the routed layout of the base revision in run release-1: the ten SRAMs in orange,
 Metal5 in red, Metal4 in orange, Metal3 in green and Metal2 in blue. The
 keep-out is the clear square right of centre, crossed only on Metal5.
 
 ## Status
 
-The design is **not signed off** yet. The release run, release-1, is
-`make signoff SIGNOFF_FLAGS=--record` for both revisions from an empty build
-folder at commit b6b006f; its results are not in this file yet. Until then
-the figures below come from run pass-7 (commits 8f65e44 and d1332d1, the
-base) and reset-B (7362751, the present reset constraint on pass-7's
-layout), and for the ECO revision from eco-5 on pass-6's database. Pass-7's
-sign-off passed every check except the port skew of the display reset
-synchronizer, which the reset constraint of 7362751 removes (reset-B), and
-one SRAM output at 64.8 fF against 64, which the repair of 7362751 buffers.
-Run records 09-closure and 10-eco give the details.
+Release 1.0 is commit b6b006f, built and signed off by run release-1:
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in a
+checkout where the sign-off command compares the locked limits (run record
+11-release). The base revision gave
+
+    SIGNOFF PASS staghorn: 30 passed; not applicable: frozen, levels, faults, record
+
+and every project script passed on it: the floorplan check on the placed and
+the routed layout, the layout check, the routed macro clock advance, the scan
+shift simulation through nine chains and the four-state simulation. The ECO
+revision's sign-off in the same run had not finished when this was written;
+its result is in run record 11-release. Figures below name their run.
 
 Closed:
 - Specification (`doc/interface.rst`, with the ECO revision's edge rule),
@@ -57,8 +59,10 @@ Closed:
   placed-cell check (run record 09-closure).
 
 Open:
-- No run has yet given SIGNOFF PASS; release-1 is the run meant to.
-- One mutant of the draw survives: `~last_column` in the segment load of
+- The ECO revision's result in release-1 and `signoff run --release` on both
+  configurations are recorded in run record 11-release.
+- One mutant of the draw survives (29 of 30 caught over all modules, 20 of
+  20 in control logic, release-1): `~last_column` in the segment load of
   the shift field (`segment_load`). A segment boundary always lies left of
   the last block, so the inverted term is never true, and every segment load
   waits one cycle in SEGMENT_WAIT instead. The warp never takes a pixel shift
@@ -71,8 +75,8 @@ Open:
   mutant to be equivalent, and it stays listed as a survivor.
 - Weakness found in pass-7's timing: the unpacker's beat counter still
   takes the contrast FIFO's ready from the warp's head pointer across the
-  die in one cycle (+0.739 ns at the slow corner), the same form that
-  `mask_ready` had before C5.
+  die in one cycle (+0.739 ns at the slow corner in pass-7), the same form
+  that `mask_ready` had before review row C5.
 - Weakness found by a probe: at 10 multipliers, a configuration packet that
   arrives 50 cycles after a frame was cut by a malformed packet gives one
   beat with a wrong tlast, because the flush cycle pushes a beat after the
@@ -81,37 +85,41 @@ Open:
 - The flush term of `bank_read_next` cannot be seen at the ports (a missing
   term only stalls one mask write for a cycle); it rests on the case
   analysis of review row C5.
-- The placed count, 54,393 in pass-7, is far above the specification's
+- The plan estimated two new flops for the ECO. The function needs none: the
+  24 zero-flag registers become constant and are removed.
+- The placed count, 54,497 in release-1, is far above the specification's
   estimate of 31,000 (see the table). The plan corrects the estimate from
-  the first synthesis, and the locked ceiling of 62,000 cells holds.
+  the first synthesis to 50,500, and the locked ceiling of 62,000 holds.
 
 ## Targets and results
 
-Figures for the base revision from pass-7 (and reset-B for the reset
-timing), for the ECO revision from eco-5.
+Base revision from release-1 (commit b6b006f). The ECO revision's column
+gives eco-7, the ECO stage on pass-7's final database, until its release-1
+figures are in run record 11-release.
 
-| target | specification | staghorn | staghorn_eco | run |
-|---|---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.325 ns | +0.246 ns | reset-B; eco-5 |
-| reset recovery | met | +1.006 ns | -0.092 ns (pass-6 base constraint) | reset-B; eco-5 |
-| hold | met at every corner | +0.055 ns | +0.058 ns | reset-B; eco-5 |
-| modes | func and shift | both timed at slow, typical and fast | the same | pass-7; eco-5 |
-| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | `sdc` passes | reset-B; eco-5 |
-| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` and `clocks` pass | `sdc` passes | reset-B; eco-5 |
-| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | the same | bench `workload` |
-| 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same | bench `narrow` |
-| slew and capacitance | Liberty limits | 0 and 1 pin over (an SRAM output, 64.8 fF) | 5 and 7 (pass-6 base) | pass-7; eco-5 |
-| antennas | none | none | none | pass-7; eco-5 |
-| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | the same, frozen | pass-7 |
-| utilization | 52% routed | 52.2% (pass-6) | | pass-6 |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | | pass-6 |
-| static IR drop | 3% per rail | `ir` passes | not run | pass-6 |
-| global-route overflow | none in any macro channel | 0 on every layer | | pass-7 |
-| DRC, LVS | clean | LVS passes (pass-7); DRC passes (pass-6) | not run | pass-6, pass-7 |
-| scan | full scan, 9 chains | 9 chains, shift simulation passes | 24 flops fewer, shift simulation passes | pass-6; eco-5 |
-| placed cells | about 31,000 | 54,393 (plan's corrected estimate 50,500 within 10%) | 60 added, 83 removed | pass-7; eco-5 |
-| ECO cells | at most 200 added or moved | | 60 added, 0 moved | eco-5 |
-| power | | 44.3 mW on the workload (pass-6) | not run | pass-6 |
+| target | specification | staghorn (release-1) | staghorn_eco (eco-7) |
+|---|---|---|---|
+| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.275 ns | +0.122 ns (stage) |
+| reset recovery | met | +1.327 ns | met (`slack` passes) |
+| hold | met at every corner | +0.060 ns (fast) | +0.030 ns (stage) |
+| modes | func and shift | both timed at slow, typical and fast | the same |
+| uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | `sdc` passes |
+| west and east port budgets | 3.5 ns and 6.0 ns | `sdc` and `clocks` pass | `sdc` and `clocks` pass |
+| throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | the same |
+| 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same |
+| slew, capacitance, fanout | Liberty limits | `electrical` passes | fails on one base SRAM output of pass-7 |
+| antennas | none | `antenna` passes | passes |
+| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um (aspect 1.500) | the same, frozen |
+| utilization | 52% routed | 52.2% | |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | |
+| static IR drop | 3% per rail | `ir` passes | passes |
+| global-route overflow | none in any macro channel | 0 on every layer | |
+| DRC, LVS | clean | both pass | both pass |
+| scan | full scan, 9 chains | 9 chains, shift simulation passes | 24 flops fewer, shift simulation passes |
+| placed cells | about 31,000 | 54,497 (plan's corrected estimate 50,500 within 10%) | 58 added, 85 removed |
+| ECO cells | at most 200 added or moved | | 58 added, 0 moved |
+| power | | 44.1 mW on the workload | |
+| coverage, mutants | 85% of mutants, 70% in control | 29 of 30, 20 of 20 | |
 
 ## Documents
 
