@@ -285,3 +285,15 @@ and taps plus macros, over the core.
      -
      - 2,729 x 1,819
      - 09-closure
+   * - release-1
+     - b6b006f
+     - make signoff from an empty build folder, both revisions; SIGNOFF PASS for staghorn
+     - +0.275 (sign-off)
+     - 0.000
+     - +0.060
+     - 0
+     - 0
+     - 54,497
+     - 52.2%
+     - 2,729 x 1,819
+     - 11-release
