@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 WORK=build/bench/four_state
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
 NETLIST=${1:-build/flow/1_synth.v}
+BENCH=${2:-tb/staghorn_four_state_tb.sv}
 mkdir -p $WORK
 
 # DESIGN
@@ -37,7 +38,7 @@ iverilog -g2012 -DFUNCTIONAL -o $WORK/four_state.vvp -s staghorn_four_state_tb \
   $LIBS/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $LIBS/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $WORK/sg13g2_stdcell_delayed.v $LIBS/sg13g2_stdcell/verilog/sg13g2_udp.v \
-  $DESIGN tb/staghorn_four_state_tb.sv > $WORK/build.log 2>&1 \
-  || { tail -20 $WORK/build.log; echo "FOUR STATE FAIL the bench did not build"; exit 1; }
+  $DESIGN $BENCH > $WORK/build.log 2>&1 \
+  || { tail -20 $WORK/build.log; echo "FOUR STATE FAIL the bench $BENCH did not build"; exit 1; }
 vvp -n $WORK/four_state.vvp | tee $WORK/run.log
 grep -q "^FOUR STATE PASS" $WORK/run.log
