@@ -139,5 +139,5 @@ eco-routed-advance: $(ECO_DIR)/views/$(DESIGN_NAME).lef
 eco-scan-shift-sim: $(ECO_DIR)/6_final.v
 	$(RUN) scripts/scan_shift_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/scan_chains.txt 2>&1 | tee $(LOG_DIR)/eco_scan_shift_sim.log
 
-eco-four-state-sim: $(ECO_DIR)/6_final.v $(ECO_SRC)/patched
-	$(RUN) scripts/four_state_sim.sh $(ECO_DIR)/6_final.v $(ECO_SRC)/tb/staghorn_four_state_tb.sv 2>&1 | tee $(LOG_DIR)/eco_four_state_sim.log
+eco-four-state-sim: $(ECO_DIR)/6_final.v $(ECO_DIR)/src/patched
+	$(RUN) scripts/four_state_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/src/tb/staghorn_four_state_tb.sv 2>&1 | tee $(LOG_DIR)/eco_four_state_sim.log
