@@ -78,5 +78,41 @@ The ECO stage added 58 cells (38 gates and 20 ties), moved none and removed
 ended at setup +0.109 ns and hold +0.025 ns, against the base's +0.109 and
 +0.032 ns.
 
-Its sign-off in release-1 had passed every check it had reached (all but the
-decks and the goals) when this record was first written.
+Its sign-off gave::
+
+  SIGNOFF PASS staghorn_eco: 31 passed; not applicable: levels, faults, record
+
+with ``frozen`` (ports, pins, pin order, outline, clock tree with the 24
+removed sinks excepted), ``equiv`` against the resynthesized patched RTL,
+``rtl`` against the patched RTL, the pin-order comparison and the goal
+``eco_cells_touched`` = 58 (at most 200) among them. Setup slack was
++0.275 ns, hold +0.060 ns, power 43.94 mW.
+
+Of the project's scripts on the ECO revision, the layout check (54,473
+cells, 52.2%, 512 delay cells at macro inputs, no channel overflow), the
+routed macro clock advance and the scan shift simulation passed. Two failed,
+so ``make signoff`` ended with an error:
+
+- The floorplan check on the routed ECO layout failed on chain balance::
+
+    FAIL chains 0 to 7 are balanced (lengths 1029 1022 1034 1034 1029 1034 1030 1034)
+
+  The ECO removes the 24 zero-flag registers and closes each chain over
+  them, so chains 0 to 7 now differ by 12 flops against the check's 1. This
+  is an open item of the ECO revision (``signoff/pending``). Balancing them
+  again would restitch scan nets across the die.
+- The four-state simulation failed with 110 output beats that differ from
+  the model. The script compared the ECO netlist with the base revision's
+  expectations, so the failure was the script's: the ECO revision's
+  four-state bench now comes from the base's by ``eco/staghorn_four_state_tb.patch``
+  and reads the staghorn_eco expectations (commits a3b0df1 and the next).
+  Run again on release-1's ECO netlist at that commit, with
+  ``make eco-four-state-sim``, it gave ``FOUR STATE PASS``. The failure on
+  the base's expectations also shows that the simulation sees the edge rule.
+
+Release bars
+------------
+
+``signoff run --release`` ran on both configurations in the release-1
+checkout after the recorded figures were committed. Their results follow
+below.

@@ -25,18 +25,25 @@ keep-out is the clear square right of centre, crossed only on Metal5.
 
 ## Status
 
-Release 1.0 is commit b6b006f, built and signed off by run release-1:
+Release 1.0 is commit b6b006f, built by run release-1:
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in a
 checkout where the sign-off command compares the locked limits (run record
-11-release). The base revision gave
+11-release). The sign-off command gave
 
     SIGNOFF PASS staghorn: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS staghorn_eco: 31 passed; not applicable: levels, faults, record
 
-and every project script passed on it: the floorplan check on the placed and
-the routed layout, the layout check, the routed macro clock advance, the scan
-shift simulation through nine chains and the four-state simulation. The ECO
-revision's sign-off in the same run had not finished when this was written;
-its result is in run record 11-release. Figures below name their run.
+Every project script passed on the base revision: the floorplan check on the
+placed and the routed layout, the layout check, the routed macro clock
+advance, the scan shift simulation through nine chains and the four-state
+simulation. On the ECO revision the layout check, the macro clock advance
+and the scan shift simulation passed, and two failed, so `make signoff`
+ended with an error. The floorplan check fails on chain balance (an open
+item, below). The four-state simulation compared the ECO netlist with the
+base's expectations; with the script corrected after the release (commit
+a3b0df1 and the next) it passes on release-1's ECO netlist. The design is
+therefore signed off by the sign-off command in both revisions, with one
+project check of the ECO revision open. Figures below name their run.
 
 Closed:
 - Specification (`doc/interface.rst`, with the ECO revision's edge rule),
@@ -59,8 +66,11 @@ Closed:
   placed-cell check (run record 09-closure).
 
 Open:
-- The ECO revision's result in release-1 and `signoff run --release` on both
-  configurations are recorded in run record 11-release.
+- ECO revision: scan chains 0 to 7 differ by 12 flops (1,022 to 1,034)
+  against the floorplan check's 1, since the ECO removes 24 registers and
+  closes each chain over them (`signoff/pending`, release-1).
+- `signoff run --release` on both configurations: see run record
+  11-release.
 - One mutant of the draw survives (29 of 30 caught over all modules, 20 of
   20 in control logic, release-1): `~last_column` in the segment load of
   the shift field (`segment_load`). A segment boundary always lies left of
@@ -93,33 +103,31 @@ Open:
 
 ## Targets and results
 
-Base revision from release-1 (commit b6b006f). The ECO revision's column
-gives eco-7, the ECO stage on pass-7's final database, until its release-1
-figures are in run record 11-release.
+Both revisions from release-1 (commit b6b006f).
 
-| target | specification | staghorn (release-1) | staghorn_eco (eco-7) |
+| target | specification | staghorn | staghorn_eco |
 |---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.275 ns | +0.122 ns (stage) |
+| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.275 ns | +0.275 ns |
 | reset recovery | met | +1.327 ns | met (`slack` passes) |
-| hold | met at every corner | +0.060 ns (fast) | +0.030 ns (stage) |
+| hold | met at every corner | +0.060 ns (fast) | +0.060 ns (fast) |
 | modes | func and shift | both timed at slow, typical and fast | the same |
 | uncertainty and OCV | 3% setup, 50 ps hold, 5% derate | `sdc` passes | `sdc` passes |
 | west and east port budgets | 3.5 ns and 6.0 ns | `sdc` and `clocks` pass | `sdc` and `clocks` pass |
 | throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | the same |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same |
-| slew, capacitance, fanout | Liberty limits | `electrical` passes | fails on one base SRAM output of pass-7 |
-| antennas | none | `antenna` passes | passes |
+| slew, capacitance, fanout | Liberty limits | `electrical` passes | `electrical` passes |
+| antennas | none | `antenna` passes | `antenna` passes |
 | outline | 1.5:1, short edges west and east | 2,729 x 1,819 um (aspect 1.500) | the same, frozen |
-| utilization | 52% routed | 52.2% | |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | |
-| static IR drop | 3% per rail | `ir` passes | passes |
-| global-route overflow | none in any macro channel | 0 on every layer | |
+| utilization | 52% routed | 52.2% | 52.2% |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | none found |
+| static IR drop | 3% per rail | `ir` passes | `ir` passes |
+| global-route overflow | none in any macro channel | 0 on every layer | 0 |
 | DRC, LVS | clean | both pass | both pass |
-| scan | full scan, 9 chains | 9 chains, shift simulation passes | 24 flops fewer, shift simulation passes |
-| placed cells | about 31,000 | 54,497 (plan's corrected estimate 50,500 within 10%) | 58 added, 85 removed |
+| scan | full scan, 9 chains, balanced | 9 chains (1,033 to 1,034), shift simulation passes | 9 chains (1,022 to 1,034, open), shift simulation passes |
+| placed cells | about 31,000 | 54,497 (plan's corrected estimate 50,500 within 10%) | 54,473 |
 | ECO cells | at most 200 added or moved | | 58 added, 0 moved |
-| power | | 44.1 mW on the workload | |
-| coverage, mutants | 85% of mutants, 70% in control | 29 of 30, 20 of 20 | |
+| power | | 44.1 mW on the workload | 43.9 mW |
+| coverage, mutants | at least 85% of mutants, 70% in control | 29 of 30, 20 of 20 | `mutants` passes |
 
 ## Documents
 
