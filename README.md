@@ -127,7 +127,7 @@ Both revisions from release-1 (commit b6b006f).
 | placed cells | about 31,000 | 54,497 (plan's corrected estimate 50,500 within 10%) | 54,473 |
 | ECO cells | at most 200 added or moved | | 58 added, 0 moved |
 | power | | 44.1 mW on the workload | 43.9 mW |
-| coverage, mutants | at least 85% of mutants, 70% in control | 29 of 30, 20 of 20 | `mutants` passes |
+| coverage, mutants | at least 85% of mutants, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
 ## Documents
 
