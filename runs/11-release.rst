@@ -114,5 +114,10 @@ Release bars
 ------------
 
 ``signoff run --release`` ran on both configurations in the release-1
-checkout after the recorded figures were committed. Their results follow
-below.
+checkout after the recorded figures were committed (commits cccb272 for the
+base and 5f74778 for the ECO revision, which change only documents and
+``runs/signoff.csv`` against b6b006f). For the base it gave::
+
+  SIGNOFF PASS staghorn: 31 passed; not applicable: frozen, levels, faults
+
+with ``record`` now compared and passed.

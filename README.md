@@ -69,8 +69,8 @@ Open:
 - ECO revision: scan chains 0 to 7 differ by 12 flops (1,022 to 1,034)
   against the floorplan check's 1, since the ECO removes 24 registers and
   closes each chain over them (`signoff/pending`, release-1).
-- `signoff run --release` on both configurations: see run record
-  11-release.
+- `signoff run --release` gave SIGNOFF PASS for staghorn (31 passed); the
+  ECO configuration's release run is in run record 11-release.
 - One mutant of the draw survives (29 of 30 caught over all modules, 20 of
   20 in control logic, release-1): `~last_column` in the segment load of
   the shift field (`segment_load`). A segment boundary always lies left of
