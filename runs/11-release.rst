@@ -120,4 +120,8 @@ base and 5f74778 for the ECO revision, which change only documents and
 
   SIGNOFF PASS staghorn: 31 passed; not applicable: frozen, levels, faults
 
-with ``record`` now compared and passed.
+with ``record`` now compared and passed. For the ECO revision it gave::
+
+  SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
+
+Each release run took about an hour beside the other.

@@ -41,9 +41,10 @@ and the scan shift simulation passed, and two failed, so `make signoff`
 ended with an error. The floorplan check fails on chain balance (an open
 item, below). The four-state simulation compared the ECO netlist with the
 base's expectations; with the script corrected after the release (commit
-a3b0df1 and the next) it passes on release-1's ECO netlist. The design is
-therefore signed off by the sign-off command in both revisions, with one
-project check of the ECO revision open. Figures below name their run.
+a3b0df1 and the next) it passes on release-1's ECO netlist. `signoff run --release`
+then gave SIGNOFF PASS for staghorn (31 passed) and for staghorn_eco (32
+passed). The design is therefore signed off by the sign-off command in both
+revisions, with one project check of the ECO revision open. Figures below name their run.
 
 Closed:
 - Specification (`doc/interface.rst`, with the ECO revision's edge rule),
@@ -69,8 +70,6 @@ Open:
 - ECO revision: scan chains 0 to 7 differ by 12 flops (1,022 to 1,034)
   against the floorplan check's 1, since the ECO removes 24 registers and
   closes each chain over them (`signoff/pending`, release-1).
-- `signoff run --release` gave SIGNOFF PASS for staghorn (31 passed); the
-  ECO configuration's release run is in run record 11-release.
 - One mutant of the draw survives (29 of 30 caught over all modules, 20 of
   20 in control logic, release-1): `~last_column` in the segment load of
   the shift field (`segment_load`). A segment boundary always lies left of
