@@ -65,7 +65,7 @@
       "+test=backpressure +seed=7",
       "+test=back_to_back",
       "+test=borders",
-      "+test=malformed",
+      "+test=malformed +then=abandon",
       "+test=core_reset",
       "+test=disp_reset",
       "+test=both_resets",

@@ -7,7 +7,8 @@ that a case could show are reported. A second reading of the plan against
 the requirements followed and added four cases (S1 to S4). After the first
 routed pass the architecture changed in two places (C1), and that change was
 reviewed in the same way, which added C2 to C4. C5 is a later RTL change,
-read by a reviewer who did not make it. The plan and the
+read by a reviewer who did not make it, and C6 a fault found in the
+released RTL by reading the warp. The plan and the
 interface document carry every fix below. Each row names the bench run or
 layout run that covers it; the run names are the bench's ``+test=`` values.
 
@@ -208,3 +209,18 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        multipliers). The bench cannot see the flush term: without it a
        flush that meets an issue stalls one mask write for a cycle and
        changes nothing at the ports.
+   * - C6
+     - A configuration header in an open frame raises ``flush`` at the
+       same edge at which its parameter beat loads the new
+       ``width_blocks``. The warp still pushes the beat it completes in the
+       flush cycle, and that beat's tlast compares ``push_word`` with the
+       new width. A row's last beat completed there loses its tlast, and a
+       beat at the new width's last word of a wider row gets one. The bench
+       showed the first with the header 106 core cycles after the last beat
+       of R(1) of a 64 or 96-wide frame at 5 multipliers, and 50 at 10.
+     - moderate
+     - ``beat_push`` is gated by ``flush``, applied as a functional ECO to
+       both revisions (release 1.1).
+     - ``malformed`` with its second case ``abandon`` (the header swept
+       over every core cycle of the last two output beats of row 1, from 64
+       to 96 wide and from 96 to 64)

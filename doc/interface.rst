@@ -434,10 +434,14 @@ Where requests meet
        block packet, a raster packet after R(H-1), and block or raster
        packets with no frame open.
    * - configuration header while a frame is open (before R(H-1) ends)
-     - The open frame is abandoned. Beats already written to the output FIFO
-       are sent, so the display pipeline may get a partial frame, possibly
-       ending in mid-row. The configuration is then taken and starts a new
-       frame.
+     - The open frame is abandoned. Its beats written to the output FIFO
+       before the cycle in which the new configuration takes effect are
+       sent in order, and no later beat of it. They are a prefix of the
+       whole frame's beats, and each carries the tlast and tuser it has in
+       the whole frame (tlast at the end of every row of the old width,
+       tuser on the frame's first beat). The display pipeline may therefore
+       get a partial frame, possibly ending in mid-row. The configuration is
+       then taken and starts a new frame.
    * - configuration header after R(H-1)
      - The packet is held (after its header and at most one payload beat)
        until the previous frame's output beats are in the output FIFO, then

@@ -1,6 +1,6 @@
 --- a/tb/staghorn_tb.sv
 +++ b/tb/staghorn_tb.sv
-@@ -656,10 +656,11 @@
+@@ -641,10 +641,11 @@
      $readmemh(path, program_memory);
      load_case(".stream.hex", path);
      $readmemh(path, stream_memory);
@@ -12,6 +12,6 @@
 -             core_period_ns, DISP_PERIOD_NS);
 +    $display("test %s, revision staghorn_eco, seed %0d, MULTIPLIERS %0d, clk_core %0.3f ns, clk_disp %0.3f ns", test_name, seed,
 +             MULTIPLIERS, core_period_ns, DISP_PERIOD_NS);
+   endtask
  
-     // First reset of both domains, long enough for either clock
-     #2;
+   task automatic run_case();

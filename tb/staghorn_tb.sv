@@ -127,6 +127,8 @@ module staghorn_tb;
   int core_resets = 0;
   int disp_resets = 0;
   int both_resets = 0;
+  int unsigned case_first_beat = 0;                      // accepted_beats when the running case began
+  longint case_first_cycle = 0;
 
   // SOURCE STATE
   int unsigned sending_index = 0;
@@ -627,9 +629,65 @@ module staghorn_tb;
     $fclose(handle);
   endtask
 
+  task automatic read_case();
+    string path;
+    for (int index = 0; index < PROGRAM_DEPTH; index++) program_memory[index] = '0;
+    for (int index = 0; index < FRAME_DEPTH; index++) begin
+      frame_stall_beat[index] = 0;
+      frame_stall_cycles[index] = 0;
+    end
+
+    load_case(".program.hex", path);
+    $readmemh(path, program_memory);
+    load_case(".stream.hex", path);
+    $readmemh(path, stream_memory);
+    load_case(".expect.hex", path);
+    $readmemh(path, expect_memory);
+    $display("test %s, seed %0d, MULTIPLIERS %0d, clk_core %0.3f ns, clk_disp %0.3f ns", test_name, seed, MULTIPLIERS,
+             core_period_ns, DISP_PERIOD_NS);
+  endtask
+
+  task automatic run_case();
+    run_program();
+    wait_output();
+    s_axis_tvalid = 1'b0;
+    repeat (QUIET_CYCLES) @(posedge clk_disp);
+    if (m_axis_tvalid) bench_fail("m_axis_tvalid high after the last expected beat");
+
+    $display("SUMMARY test=%s frames %0d: %0d whole, %0d cut, %0d absent; %0d beats checked; %0d input beats; resets: %0d core, %0d display, %0d both; %0d core cycles",
+             test_name, frames_pushed, frames_whole, frames_cut, frames_absent, beats_checked, accepted_beats - case_first_beat,
+             core_resets, disp_resets, both_resets, core_cycles - case_first_cycle);
+  endtask
+
+  // A second case (+then=NAME) starts from the drained block with the bench's
+  // settings and frame records of a fresh run, so its frame numbers are those
+  // of its generator. Its own program resets the block if it needs to.
+  task automatic restart_records();
+    frames_pushed = 0;
+    current_frame = 0;
+    current_beat = 0;
+    epoch = 0;
+    frames_whole = 0;
+    frames_cut = 0;
+    frames_absent = 0;
+    beats_checked = 0;
+    core_resets = 0;
+    disp_resets = 0;
+    both_resets = 0;
+    count_start = -1;
+    cycle_limit = 0;
+    r0_watch_frame = -1;
+    hold_frame = -1;
+    case_first_beat = accepted_beats;
+    case_first_cycle = core_cycles;
+    gap_permille = 0;
+    ready_mode = 0;
+    test_mode = 1'b0;
+  endtask
+
   // MAIN
   initial begin
-    string path;
+    string next_name;
     rst_core_n = 1'b1;
     rst_disp_n = 1'b1;
     s_axis_tdata = '0;
@@ -646,20 +704,7 @@ module staghorn_tb;
     sink_random = 32'h7f4a7c15 ^ (seed * 32'd2654435761);
     if (source_random == 0) source_random = 1;
     if (sink_random == 0) sink_random = 1;
-    for (int index = 0; index < PROGRAM_DEPTH; index++) program_memory[index] = '0;
-    for (int index = 0; index < FRAME_DEPTH; index++) begin
-      frame_stall_beat[index] = 0;
-      frame_stall_cycles[index] = 0;
-    end
-
-    load_case(".program.hex", path);
-    $readmemh(path, program_memory);
-    load_case(".stream.hex", path);
-    $readmemh(path, stream_memory);
-    load_case(".expect.hex", path);
-    $readmemh(path, expect_memory);
-    $display("test %s, seed %0d, MULTIPLIERS %0d, clk_core %0.3f ns, clk_disp %0.3f ns", test_name, seed, MULTIPLIERS,
-             core_period_ns, DISP_PERIOD_NS);
+    read_case();
 
     // First reset of both domains, long enough for either clock
     #2;
@@ -671,16 +716,14 @@ module staghorn_tb;
     #17;
     rst_disp_n = 1'b1;
     repeat (4) @(negedge clk_core);
+    run_case();
 
-    run_program();
-    wait_output();
-    s_axis_tvalid = 1'b0;
-    repeat (QUIET_CYCLES) @(posedge clk_disp);
-    if (m_axis_tvalid) bench_fail("m_axis_tvalid high after the last expected beat");
-
-    $display("SUMMARY test=%s frames %0d: %0d whole, %0d cut, %0d absent; %0d beats checked; %0d input beats; resets: %0d core, %0d display, %0d both; %0d core cycles",
-             test_name, frames_pushed, frames_whole, frames_cut, frames_absent, beats_checked, accepted_beats, core_resets,
-             disp_resets, both_resets, core_cycles);
+    if ($value$plusargs("then=%s", next_name)) begin
+      test_name = next_name;
+      restart_records();
+      read_case();
+      run_case();
+    end
     $display("BENCH PASS");
     $finish;
   end

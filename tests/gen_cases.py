@@ -45,6 +45,11 @@ MINIMUM_RESET_PS = 54000
 # of that point's 81-cycle surface scan. A change of up to 40 cycles in the match latency still cuts the scan.
 FIT_PAUSE = 2366
 NO_ROW = 0xFFFFFFFF
+# Core cycles from the last beat of R(1) to the next configuration header. Pauses 80 to 111 move its
+# flush over two output beat periods around the completion of row 1's last beat at 5 multipliers (at
+# 106, for 64 and 96 wide frames alike), and 36 to 51 over two periods around it at 10 (at 50). Short
+# pauses change nothing, because the header then waits for the unpacker to drain.
+ABANDON_PAUSES = list(range(36, 52)) + list(range(80, 112))
 TABLE = model.example_table()
 
 
@@ -782,6 +787,40 @@ def edges():
     case.write()
 
 
+# 13. CONFIGURATION IN AN OPEN FRAME
+
+def abandon():
+    case = Case("abandon")
+    pairs = []
+    for seed, width, offset in ((129, 64, 30000), (130, 96, 34000)):
+        contrast, mask = angiogram(seed, width, 64)
+        pairs.append(FramePair(contrast, mask, offset))
+
+    # each frame is sent up to the end of R(1), and only its first two rows can come out
+    cuts = [pair.beats[:header_indices(pair.beats, model.RASTER)[10]] for pair in pairs]
+    rows = [pair.expected[:pair.width // 2] for pair in pairs]
+    rows_eco = [pair.expected_eco[:pair.width // 2] for pair in pairs]
+
+    # 64 and 96 wide frames alternate, each abandoned by the next one's configuration
+    case.command(RESET, BOTH, MINIMUM_RESET_PS, MINIMUM_RESET_PS)
+    case.command(WAIT_RELEASE)
+    for event in range(2 * len(ABANDON_PAUSES)):
+        side = event % 2
+        case.expect_frame(rows[side], rows_eco[side], pairs[side].width, CUT, NO_ROW, pairs[side].height)
+        case.send(cuts[side])
+        case.command(PAUSE, ABANDON_PAUSES[event // 2])
+    case.frame(pairs[0])
+    case.command(WAIT_OUTPUT)
+
+    # the model gives an abandoned frame the whole frame's beats of the rows received
+    stream = join(cuts) * len(ABANDON_PAUSES) + pairs[0].beats
+    for edge, expected in (("zero", rows), ("replicate", rows_eco)):
+        frames = model.decode_stream(stream, edge)
+        assert [frame.status for frame in frames] == ["abandoned"] * (len(frames) - 1) + ["complete"]
+        assert all(frame.beats == expected[index % 2] for index, frame in enumerate(frames[:-1]))
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     measured("workload", 101, 256, 128, 32768, 1)
@@ -796,6 +835,7 @@ def main():
     both_resets()
     random_resets()
     edges()
+    abandon()
     return 0
 
 
