@@ -1,7 +1,6 @@
 include flow/config.mk
 
 FLOW_DIR = build/flow
-ECO_DIR = build/eco
 LOG_DIR = $(FLOW_DIR)/logs
 ORFS_WORK = $(FLOW_DIR)/orfs
 SYNTH_DIR = $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -73,18 +72,20 @@ scan-shift-sim: $(FLOW_DIR)/4_place.odb
 	$(RUN) scripts/scan_shift_sim.sh 2>&1 | tee $(LOG_DIR)/scan_shift_sim.log
 
 # CONTINUOUS INTEGRATION
-# The model's tests, the bench and its mutants, the ECO revision's bench, then the flow through
-# placement with its checks.
+# The model's tests, the bench and its mutants on the base revision's patched sources, the ECO
+# revision's bench, the abandon case at 10 multipliers, then the flow through placement with its
+# checks.
 ci:
 	python3 model/test_model.py
+	$(MAKE) $(fix_DIR)/src/patched $(eco_DIR)/src/patched
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
-	$(MAKE) $(ECO_DIR)/src/patched
 	$(RUN) signoff run signoff/staghorn_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 8 2>&1 | tee build/signoff_ci_eco.log
+	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10 '+test=malformed +then=abandon' 2>&1 | tee build/bench_10.log
 	$(MAKE) ci-flow
 
+include flow/eco.mk
 include flow/backend.mk
 include flow/repair.mk
-include flow/eco.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

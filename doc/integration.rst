@@ -11,7 +11,10 @@ Revisions
 ---------
 
 We deliver the block in two revisions. They differ only in what the warp
-reads for a filter tap outside the frame:
+reads for a filter tap outside the frame. Release 1.1 of both is made by a
+functional ECO on release 1.0's routed base database, which the chip has
+already integrated, and both carry the fix of review row C6 (the beat
+completed in the flush cycle of an abandoned frame is not sent):
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ reads for a filter tap outside the frame:
      - build folder
    * - staghorn
      - reads 0
-     - ``build/flow``
+     - ``build/fix``
    * - staghorn_eco
      - reads the nearest edge pixel
      - ``build/eco``
@@ -37,11 +40,12 @@ page come from run pass-6 of the base revision.
 Views
 -----
 
-``make gds views pins`` writes the hand-off set of the base revision from its
-final database in ``build/flow``. ``make eco`` builds the ECO revision's final
-database and GDS in ``build/eco`` from the base's, and
-``make views pins FLOW_DIR=build/eco -o build/eco/6_final.odb`` writes its set
-under the same names there (``make signoff`` does both).
+``make gds`` builds release 1.0's base database and GDS in ``build/flow``,
+the start of both ECOs. ``make eco-fix`` and ``make eco`` build the base and
+ECO revisions of release 1.1 from it in ``build/fix`` and ``build/eco``, and
+``make views pins FLOW_DIR=build/fix -o build/fix/6_final.odb`` (or
+``build/eco``) writes a revision's hand-off set under the same names there.
+``make signoff`` does all of it for both revisions.
 
 .. list-table::
    :header-rows: 1

@@ -91,53 +91,54 @@ $(PIN_FILES) &: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 	$(RUN) $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(LOG_DIR)/7_pin_order.log
 
 # SIGN-OFF
-# From a clean checkout this builds the base layout and its views, then runs the sign-off command
-# and the project's own scripts on them. The ECO revision is built from the base's final database
-# and signed off beside it, in a make of its own whose output goes to its log. Every check runs,
-# and the target fails if any one failed.
-SIGNOFF_CHECKS = signoff-run check-floorplan check-routed-floorplan check-layout routed-advance scan-shift-sim \
-                 four-state-sim
-ECO_CHECKS = eco-signoff-run eco-check-routed-floorplan eco-check-layout eco-routed-advance eco-scan-shift-sim \
-             eco-four-state-sim
+# From a clean checkout this builds release 1.0's base layout and the base revision's ECO, then
+# finishes and signs off both revisions of release 1.1, each in a make of its own whose output goes
+# to its log: its views, its sign-off run and the project's scripts on its final database, netlist
+# and views. Every check runs, and the target fails if any one failed.
+REVISION_CHECKS = revision-signoff-run revision-check-routed-floorplan revision-check-layout revision-routed-advance \
+                  revision-scan-shift-sim revision-four-state-sim
 
-signoff: $(FLOW_DIR)/6_final.gds views pins
-	status=0; \
-	$(MAKE) signoff-eco > $(LOG_DIR)/signoff_eco.log 2>&1 & eco_job=$$!; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check FOUR_STATE_NETLIST=$(FLOW_DIR)/6_final.v || { echo "FAILED $$check"; status=1; }; \
+signoff: $(FLOW_DIR)/6_final.odb $(fix_DIR)/6_final.odb
+	status=0; jobs=""; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) signoff-revision REVISION=$$revision > $(LOG_DIR)/signoff_$$revision.log 2>&1 & jobs="$$jobs $$!"; \
 	done; \
-	wait $$eco_job || { echo "FAILED signoff-eco (see $(LOG_DIR)/signoff_eco.log)"; status=1; }; \
-	grep -h '^FAILED\|^SIGNOFF' $(LOG_DIR)/signoff_eco.log || true; \
+	$(MAKE) check-floorplan || { echo "FAILED check-floorplan"; status=1; }; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for revision in $(REVISIONS); do \
+	  echo "revision $$revision:"; grep -h '^FAILED\|^SIGNOFF' $(LOG_DIR)/signoff_$$revision.log; \
+	done; \
 	exit $$status
-
-signoff-eco: eco
-	$(MAKE) views pins FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb
-	status=0; for check in $(ECO_CHECKS); do \
-	  $(MAKE) $$check || { echo "FAILED $$check"; status=1; }; \
-	done; exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS =
+REVISION = fix
+REVISION_DIR = $($(REVISION)_DIR)
 
-signoff-run: $(FLOW_DIR)/6_final.gds
-	$(RUN) signoff run signoff/staghorn.toml --out build/signoff/full -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff_full.log
+signoff-revision: $(REVISION_DIR)/6_final.gds
+	$(MAKE) views pins FLOW_DIR=$(REVISION_DIR) -o $(REVISION_DIR)/6_final.odb
+	status=0; for check in $(REVISION_CHECKS); do \
+	  $(MAKE) $$check REVISION=$(REVISION) || { echo "FAILED $$check ($(REVISION))"; status=1; }; \
+	done; exit $$status
 
-# The ECO revision's checks: its own sign-off configuration, and the project's scripts on its
-# final database, netlist and views.
-eco-signoff-run: $(ECO_DIR)/6_final.gds
-	$(RUN) signoff run signoff/staghorn_eco.toml --out build/signoff/eco -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(LOG_DIR)/signoff_eco_run.log
+revision-signoff-run: $(REVISION_DIR)/6_final.gds
+	$(RUN) signoff run $($(REVISION)_CONFIG) --out build/signoff/$(REVISION) -j 8 $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(LOG_DIR)/signoff_$(REVISION)_run.log
 
-eco-check-routed-floorplan: $(ECO_DIR)/6_final.odb
-	$(RUN) env CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/eco_check_routed_floorplan.log
+revision-check-routed-floorplan: $(REVISION_DIR)/6_final.odb
+	$(RUN) env CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/$(REVISION)_check_routed_floorplan.log
 
-eco-check-layout: $(ECO_DIR)/6_final.odb
-	$(MAKE) check-layout FLOW_DIR=$(ECO_DIR) CHECK_CONGESTION=$(ECO_DIR)/reports/congestion_eco.rpt -o $(ECO_DIR)/6_final.odb
+revision-check-layout: $(REVISION_DIR)/6_final.odb
+	$(MAKE) check-layout FLOW_DIR=$(REVISION_DIR) CHECK_CONGESTION=$(REVISION_DIR)/reports/congestion_eco.rpt \
+	  -o $(REVISION_DIR)/6_final.odb
 
-eco-routed-advance: $(ECO_DIR)/views/$(DESIGN_NAME).lef
-	$(MAKE) routed-advance FLOW_DIR=$(ECO_DIR) -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/views/$(DESIGN_NAME).lef
+revision-routed-advance: $(REVISION_DIR)/views/$(DESIGN_NAME).lef
+	$(MAKE) routed-advance FLOW_DIR=$(REVISION_DIR) -o $(REVISION_DIR)/6_final.odb -o $(REVISION_DIR)/views/$(DESIGN_NAME).lef
 
-eco-scan-shift-sim: $(ECO_DIR)/6_final.v
-	$(RUN) scripts/scan_shift_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/reports/scan_chains.txt 2>&1 | tee $(LOG_DIR)/eco_scan_shift_sim.log
+revision-scan-shift-sim: $(REVISION_DIR)/6_final.v
+	$(RUN) scripts/scan_shift_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/reports/scan_chains.txt 2>&1 \
+	  | tee $(LOG_DIR)/$(REVISION)_scan_shift_sim.log
 
-eco-four-state-sim: $(ECO_DIR)/6_final.v $(ECO_DIR)/src/patched
-	$(RUN) scripts/four_state_sim.sh $(ECO_DIR)/6_final.v $(ECO_DIR)/src/tb/staghorn_four_state_tb.sv 2>&1 | tee $(LOG_DIR)/eco_four_state_sim.log
+revision-four-state-sim: $(REVISION_DIR)/6_final.v $(REVISION_DIR)/src/patched
+	$(RUN) scripts/four_state_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/src/tb/staghorn_four_state_tb.sv 2>&1 \
+	  | tee $(LOG_DIR)/$(REVISION)_four_state_sim.log

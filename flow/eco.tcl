@@ -3,7 +3,11 @@ source flow/setup.tcl
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
-read_stage $flow_dir/6_final.odb
+# A revision's ECO starts from release 1.0's base database, or from another revision's ECO, whose
+# cells and nets then keep their own names.
+set start_dir [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : $flow_dir}]
+set prefix eco_[join $::env(ECO_SETS) _]
+read_stage $start_dir/6_final.odb
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 nominal
 
@@ -29,16 +33,13 @@ proc timing_summary {stage} {
     puts $channel "$stage hold WNS slow:  [format %.3f [sta::worst_slack -min -corner slow]] ns"
   }
   close $file
-  report_checks -path_delay max -scenes slow -through [get_pins u_tap_select.*/D] -group_path_count 10 \
-    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_tap_select_setup.rpt
-  report_checks -path_delay min -scenes fast -through [get_pins u_tap_select.*/D] -group_path_count 10 \
-    -endpoint_path_count 1 -digits 3 > $report_dir/${stage}_tap_select_hold.rpt
+  report_checks -path_delay max -scenes slow -to [changed_data_pins] -group_path_count 10 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $report_dir/${stage}_changed_setup.rpt
+  report_checks -path_delay min -scenes fast -to [changed_data_pins] -group_path_count 10 \
+    -endpoint_path_count 1 -digits 3 > $report_dir/${stage}_changed_hold.rpt
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
 }
-
-read_scaled_spef $flow_dir/6_final.spef 6_base
-timing_summary 6_base
 
 # Netlists write database names without their escapes
 proc netlist_name {name} {
@@ -46,17 +47,40 @@ proc netlist_name {name} {
 }
 
 # CHANGED REGISTERS
-# The next state of the select-code registers changes. Their fan-in cones in the base are the
-# gates that the patch may leave dead.
-set registers {column_select_pending column_zero_pending tap_column_zero tap_row_class tap_row_zero}
-set data_pins {}
-foreach register $registers {
-  foreach inst [$block getInsts] {
-    if {[string match "u_tap_select.$register\\\[*" [netlist_name [$inst getName]]]} {
-      lappend data_pins [get_pins [$inst getName]/D]
+# Each patch set lists, one pattern a line, the registers and clock gates whose next state or
+# enable it changes. Their fan-in cones in the base are the gates that the patch may leave dead.
+set register_patterns {}
+foreach set $::env(ECO_SETS) {
+  set file [open eco/$set/registers.txt]
+  foreach line [split [string trim [read $file]] \n] {
+    lappend register_patterns $line
+  }
+  close $file
+}
+set data_pin_names {}
+foreach inst [$block getInsts] {
+  foreach pattern $register_patterns {
+    if {[regexp "^$pattern" [netlist_name [$inst getName]]]} {
+      set pin [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GATE" : "D"}]
+      lappend data_pin_names [$inst getName]/$pin
+      break
     }
   }
 }
+
+# Data pins of the changed registers that the database still holds
+proc changed_data_pins {} {
+  global data_pin_names
+  set pins {}
+  foreach name $data_pin_names {
+    set pins [concat $pins [get_pins -quiet $name]]
+  }
+  return $pins
+}
+set data_pins [changed_data_pins]
+
+read_scaled_spef $start_dir/6_final.spef 6_base
+timing_summary 6_base
 set old_cone {}
 foreach cell [get_fanin -to $data_pins -only_cells] {
   set inst [sta::sta_to_db_inst $cell]
@@ -95,14 +119,10 @@ close $timing
 # The patch takes each function that the new netlist needs from the base where a net already
 # computes it, and copies the rest of the new cones. It is proved on the cones before use.
 write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $eco_dir/6_base.v
-set register_patterns {}
-foreach register $registers {
-  lappend register_patterns "u_tap_select\\.$register\\\["
-}
 puts [exec python3 flow/eco_patch.py --base $eco_dir/6_base.v --synth $eco_dir/1_synth.v \
   --liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --registers {*}$register_patterns --timing $eco_dir/patch_timing.txt --patch $eco_dir/patch.txt \
-  --check $eco_dir/patch_check]
+  --check $eco_dir/patch_check --prefix $prefix]
 
 # SNAPSHOT
 # Masters, places and pin lists before the edits, to find the cells that the ECO adds or moves
@@ -186,8 +206,32 @@ foreach line $patch {
   odb::dbInst_destroy $inst
 }
 
-# NEW CELLS AND DATA PINS
+# CHAIN BALANCE
+# The base's chains less the removed registers, names as the database writes them. Where
+# registers were removed, flops move between chains 0 to 7 until their lengths differ by one at
+# most.
+set base_report [open $start_dir/reports/scan_chains.txt]
+set chains {}
+foreach line [split [string trim [read $base_report]] \n] {
+  if {[regexp {^chain } $line]} {
+    lappend chains [list $line {}]
+  } elseif {[regexp {^\s+\d+ (.*)$} $line -> name] && $name ni $removed} {
+    lset chains end 1 [concat [lindex $chains end 1] [list $name]]
+  }
+}
+close $base_report
 set added {}
+if {[llength $removed] > 0} {
+  source flow/scan_balance.tcl
+  set chains [balance_scan_chains $chains]
+  foreach inst [$block getInsts] {
+    if {[string match scan_balance_delay_* [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+}
+
+# NEW CELLS AND DATA PINS
 foreach line $patch {
   switch [lindex $line 0] {
     cell {
@@ -272,7 +316,7 @@ foreach entry $removed_outputs {
     destroy_net $output
     continue
   }
-  set tie [odb::dbInst_create $block $tie_master eco_tie_$ties]
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
   [$tie findITerm L_LO] connect $output
   $tie setLocation {*}$place
   $tie setPlacementStatus PLACED
@@ -285,8 +329,7 @@ puts "registers removed: [llength $removed], cells added: [llength $added] ($tie
 # PLACEMENT
 # Each new cell starts at the mean place of the placed cells that it connects to. Once all are
 # placed, three more passes pull each one toward its neighbours, new ones included. The detailed
-# placer then finds it a site in the low-density area around the tap selector, and every other
-# cell stays where it is.
+# placer then finds it a site near that place, and every other cell stays where it is.
 proc neighbour_centre {inst} {
   set places {}
   foreach iterm [$inst getITerms] {
@@ -354,6 +397,11 @@ foreach inst $locked {
 check_placement -verbose
 
 set boxes [open $report_dir/eco_cells.txt w]
+if {$start_dir ne $flow_dir} {
+  set file [open $start_dir/reports/eco_cells.txt]
+  puts -nonewline $boxes [read $file]
+  close $file
+}
 foreach inst $added {
   set box [$inst getBBox]
   puts $boxes "[[$inst getMaster] getName] [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\
@@ -436,17 +484,6 @@ foreach obstruction [$block getObstructions] {
 write_def $eco_dir/6_final.def
 
 # SCAN ORDER
-# The base's chains less the removed registers. Names are kept as the database writes them.
-set base_report [open $flow_dir/reports/scan_chains.txt]
-set chains {}
-foreach line [split [string trim [read $base_report]] \n] {
-  if {[regexp {^chain } $line]} {
-    lappend chains [list $line {}]
-  } elseif {[regexp {^\s+\d+ (.*)$} $line -> name] && $name ni $removed} {
-    lset chains end 1 [concat [lindex $chains end 1] [list $name]]
-  }
-}
-close $base_report
 set report [open $report_dir/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain header members
@@ -466,3 +503,16 @@ write_spef $eco_dir/6_final.spef
 read_scaled_spef $eco_dir/6_final.spef 6_final
 timing_summary 6_final
 report_design_area
+
+# SHIFT MODE
+# Read last, over the functional constraints, for the scan paths that the chain balance changed.
+# Sign-off times the mode on its own.
+read_sdc constraints/shift.sdc
+set file [open $report_dir/6_final_shift_summary.txt w]
+foreach channel [list stdout $file] {
+  puts $channel "6_final shift setup WNS slow: [format %.3f [sta::worst_slack -max -corner slow]] ns"
+  puts $channel "6_final shift hold WNS fast:  [format %.3f [sta::worst_slack -min -corner fast]] ns"
+}
+close $file
+report_checks -path_delay min -scenes fast -to [get_pins */SCD] -group_path_count 20 \
+  -endpoint_path_count 1 -digits 3 > $report_dir/6_final_shift_hold.rpt

@@ -53,12 +53,18 @@ class Netlist:
 
     def registers(self, patterns):
         return sorted(name for name in self.cells
-                      if "df" in self.cells[name][0] and any(re.match(p, name) for p in patterns))
+                      if re.search("df|lgcp", self.cells[name][0]) and any(re.match(p, name) for p in patterns))
+
+    def data_pin(self, name):
+        return "GATE" if "lgcp" in self.cells[name][0] else "D"
+
+    def data(self, name):
+        return self.cells[name][1][self.data_pin(name)]
 
     def cone(self, registers):
         """Gates in front of the registers' D pins, up to registers, macros and ports."""
         gates = set()
-        stack = [self.cells[register][1]["D"] for register in registers]
+        stack = [self.data(register) for register in registers]
         while stack:
             source = self.driver.get(stack.pop())
             if source is None or self.is_register(source[0]) or source[0] in gates:
@@ -71,7 +77,7 @@ class Netlist:
         nets = set()
         for name in list(gates) + registers:
             for pin, net in self.cells[name][1].items():
-                if pin in OUTPUTS or (name in registers and pin != "D"):
+                if pin in OUTPUTS or (name in registers and pin != self.data_pin(name)):
                     continue
                 source = self.driver.get(net)
                 if source is None or self.is_register(source[0]):
@@ -179,18 +185,18 @@ class Patch:
         self.copied = []
         self.data_nets = {}
         for register in design.synth_registers:
-            target = self.synth_values[synth.cells[register][1]["D"]]
-            base_data = base.cells[register][1]["D"]
+            target = self.synth_values[synth.data(register)]
+            base_data = base.data(register)
             if self.values.get(base_data) == target:
                 self.data_nets[register] = base_data
                 continue
             self.data_nets[register] = self.resubstitute(target, design.required[register])
             if self.data_nets[register] is None:
-                self.data_nets[register] = self.need(synth.cells[register][1]["D"])
+                self.data_nets[register] = self.need(synth.data(register))
                 self.copied.append(register)
 
     def add_cell(self, master, pins, signature):
-        net = f"eco_net_{len(self.cells)}"
+        net = f"{self.design.prefix}_net_{len(self.cells)}"
         arguments = {pin: self.values[other] for pin, other in pins.items()}
         if eval(self.functions[(master, self.output_pin[master])], {"value": arguments}) & self.mask != signature:
             sys.exit(f"internal error: {master} does not give the function that it was chosen for")
@@ -297,6 +303,7 @@ class Patch:
 
 class Design:
     def __init__(self, arguments):
+        self.prefix = arguments.prefix
         self.base = Netlist(arguments.base)
         self.synth = Netlist(arguments.synth)
         self.functions = liberty_functions(arguments.liberty)
@@ -388,8 +395,8 @@ def prove(design, patch, folder, liberty):
         stack.extend(other for pin, other in pins.items() if pin not in OUTPUTS)
     resynthesized = [(master, {pin: design.leaf_in_base.get(net, net) for pin, net in pins.items()})
                      for master, pins in (design.synth.cells[gate] for gate in sorted(design.synth_cone))]
-    synth_data = {register: design.leaf_in_base.get(design.synth.cells[register][1]["D"],
-                                                    design.synth.cells[register][1]["D"]) for register in registers}
+    synth_data = {register: design.leaf_in_base.get(design.synth.data(register), design.synth.data(register))
+                  for register in registers}
 
     source = module("patched", patched, patch.data_nets) + module("resynthesized", resynthesized, synth_data)
     source += [f"// {port}: {net}" for net, port in ports.items()]
@@ -423,6 +430,7 @@ def main():
     parser.add_argument("--timing", required=True, help="arrival of the base nets and required time of the registers")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--check", required=True, help="folder of the equivalence check")
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names")
     arguments = parser.parse_args()
     design = Design(arguments)
 
@@ -443,12 +451,12 @@ def main():
         for register in design.removed:
             file.write(f"remove {register}\n")
         for index, (master, pins) in enumerate(patch.cells):
-            file.write(f"cell eco_cell_{index} {master}\n")
+            file.write(f"cell {arguments.prefix}_cell_{index} {master}\n")
             for pin, net in pins.items():
-                file.write(f"connect eco_cell_{index} {pin} {net}\n")
+                file.write(f"connect {arguments.prefix}_cell_{index} {pin} {net}\n")
         for register, net in patch.data_nets.items():
-            if net != design.base.cells[register][1]["D"]:
-                file.write(f"connect {register} D {net}\n")
+            if net != design.base.data(register):
+                file.write(f"connect {register} {design.base.data_pin(register)} {net}\n")
     print(f"registers: {len(design.synth_registers)} kept, {len(design.removed)} removed")
     print(f"new cone: {sum(not design.synth.is_buffer(g) for g in design.synth_cone)} gates; "
           f"patch: {len(patch.cells)} cells, {len(patch.copied)} registers by cone copy")

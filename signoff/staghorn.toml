@@ -1,11 +1,11 @@
 include = "signoff/staghorn.limits.toml"
-design = "design.json"
+design = "eco/fix/design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/fix/1_synth.v"
+odb = "build/fix/6_final.odb"
+gds = "build/fix/6_final.gds"
 
 # MODES
 [[mode]]
@@ -63,16 +63,29 @@ what = "unread_input"
 names = ["s_axis_tdata[62]"]
 reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
 
+# FROZEN BASE
+# Release 1.1 of the base revision is a functional ECO on release 1.0's routed database: the beat
+# completed in the flush cycle is no longer written to the output FIFO. No register is added or
+# removed.
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "eco_cells_touched"            # standard cells added plus moved
+value = "cells_added + cells_moved"
+max = 200
+
 # PIN ORDER
 # The neighbours' pin-order files are committed; each run compares them with the ones built from its layout.
 [[rebuilt]]
 committed = "pins/west_frame_store.txt"
-built = "build/flow/pins/west_frame_store.txt"
+built = "build/fix/pins/west_frame_store.txt"
 
 [[rebuilt]]
 committed = "pins/east_display.txt"
-built = "build/flow/pins/east_display.txt"
+built = "build/fix/pins/east_display.txt"
 
 [[rebuilt]]
 committed = "pins/south_chip.txt"
-built = "build/flow/pins/south_chip.txt"
+built = "build/fix/pins/south_chip.txt"

@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into nine chains after synthesis; the ECO closes the chains over the registers that it removes"
+reason = "scan flops are swapped in and stitched into nine chains after synthesis; the ECO closes the chains over the registers that it removes and moves flops between chains 0 to 7 to balance them again"
 
 [power]
 workload = "test=workload"
@@ -64,9 +64,10 @@ names = ["s_axis_tdata[62]"]
 reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
 
 # FROZEN BASE
-# The ECO edits the base's routed database. The zero flags are constant in this revision, so
-# synthesis drops their 24 registers and the ECO removes them, which takes their clock pins off
-# the tree. No register is added.
+# Release 1.1 of this revision is two ECOs on release 1.0's routed base database: the base
+# revision's fix of the flush-cycle beat, then edge replication. The zero flags are constant in
+# this revision, so synthesis drops their 24 registers and the ECO removes them, which takes their
+# clock pins off the tree. No register is added.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
