@@ -216,8 +216,9 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        flush cycle, and that beat's tlast compares ``push_word`` with the
        new width. A row's last beat completed there loses its tlast, and a
        beat at the new width's last word of a wider row gets one. The bench
-       showed the first with the header 106 core cycles after the last beat
-       of R(1) of a 64 or 96-wide frame at 5 multipliers, and 50 at 10.
+       showed the first with the header sent 106 core cycles after the
+       last input beat of R(1) of a 64 or 96-wide frame at 5 multipliers,
+       and 50 at 10.
      - moderate
      - ``beat_push`` is gated by ``flush``, applied as a functional ECO to
        both revisions (release 1.1).

@@ -297,3 +297,15 @@ and taps plus macros, over the core.
      - 52.2%
      - 2,729 x 1,819
      - 11-release
+   * - release-2
+     - ce12154
+     - make signoff from an empty build folder: release 1.0's base, then the fix ECO (staghorn 1.1) and the stacked edge ECO (staghorn_eco 1.1); SIGNOFF PASS for both
+     - +0.275 and +0.284 (sign-off)
+     - 0.000
+     - +0.060 and +0.059
+     - 0
+     - 0
+     - 54,497 and 54,476
+     - 52.2%
+     - 2,729 x 1,819
+     - 12-release-1.1
