@@ -196,9 +196,21 @@ replication's gates (red) and ties (blue) around the tap selector, and the
 chain balance's four delay cells.
 
 
+Release bars
+------------
+
+With ``runs/signoff.csv`` from release-2 in the same checkout,
+``signoff run --release`` passed for both configurations, in 27 and 26
+minutes::
+
+  SIGNOFF PASS staghorn: 32 passed; not applicable: levels, faults
+  SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
+
 Not run or not checked
 ----------------------
 
+- Sign-off's DRC checked no density. The ``--release`` runs left out the
+  kit's extra rules, which the runs of ``make signoff`` ran.
 - Shift hold on the changed scan inputs is judged by sign-off's timing of
   the routed layout in shift mode. The stage's own estimate before routing
   was optimistic by up to 0.055 ns on 14 of 66 inputs in development.

@@ -33,10 +33,10 @@ right of centre, crossed only on Metal5. The ECOs' cells are shown in
 Release 1.1 is commit ce12154, built by run release-2:
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in a
 clean checkout where the sign-off command compares the locked limits (run
-record 12-release-1.1). It rebuilt release 1.0's base database, whose setup and
-hold slack under release 1.0's configuration equal release-1's recorded
-figures, made both 1.1 revisions from it by ECO and signed them off.
-The sign-off command gave
+record 12-release-1.1). It rebuilt release 1.0's base database, whose
+setup and hold slack under release 1.0's configuration equal release-1's
+recorded figures, made both 1.1 revisions from it by ECO and signed them
+off. The sign-off command gave
 
     SIGNOFF PASS staghorn: 31 passed; not applicable: levels, faults, record
     SIGNOFF PASS staghorn_eco: 31 passed; not applicable: levels, faults, record
@@ -45,7 +45,12 @@ and the project's scripts passed on both revisions: the routed floorplan
 check (the ECO revision's chains at 1,030 and 1,031 flops), the layout
 check, the routed macro clock advance, the scan shift simulation and the
 four-state simulation. `make signoff` exited 0 after 3 h 04 min at 4
-threads (8 for detailed routing and sign-off).
+threads (8 for detailed routing and sign-off). In the same checkout, with
+the recorded figures committed, `signoff run --release` then passed for
+both configurations:
+
+    SIGNOFF PASS staghorn: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
 
 Release 1.0 is commit b6b006f, built by run release-1 (run record
 11-release). It is the start of both ECOs and carries the fault of review
@@ -105,9 +110,15 @@ Open:
 - The bench's twelve runs take about 36 s together under load against the
   guide of 40 s, and the malformed run with the abandon case is now the
   longest at gate level (about 15 minutes a start on the final netlist).
+- Sign-off's DRC notes in every run that density was not checked, and
+  the SRAMs are black boxes in DRC and LVS. The `make signoff` runs ran the
+  kit's main and extra rules (862 rules, no marker); the `--release` runs
+  ran 590 rules, leaving the extra ones out as the command does above
+  10,000 cells.
 - The placed count, 54,497 in release-2 (base revision 1.1), is far above
-  the specification's estimate of 31,000 (see the table). The plan corrects the estimate from
-  the first synthesis to 50,500, and the locked ceiling of 62,000 holds.
+  the specification's estimate of 31,000 (see the table). The plan
+  corrects the estimate from the first synthesis to 50,500, and the locked
+  ceiling of 62,000 holds.
 
 ## Targets and results
 
