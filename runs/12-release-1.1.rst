@@ -206,6 +206,28 @@ minutes::
   SIGNOFF PASS staghorn: 32 passed; not applicable: levels, faults
   SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
 
+Antennas without diode credit
+-----------------------------
+
+The kit's antenna deck counts a gate as protected when its net carries
+any diode larger than 0.16 um2, also where the diode joins the net only on a
+higher metal than the one being judged. After the release we ran a stricter
+copy of the deck on both 1.1 GDS files of release-2. It is made at run time
+from the kit's ``antenna.drc``, and in it a diode protects a gate only on
+the metals where the two are already joined::
+
+  D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+  sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+      -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+      -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+  klayout -b -r strict.drc -rd input=6_final.gds -rd topcell=staghorn \
+      -rd threads=4 -rd report=antenna.lyrdb
+
+Both runs read 90.1 M polygons, the SRAMs included, took 11 minutes and
+wrote no marker. On a small layout of one gate with 100 um2 of Metal1 on
+it and no driver, the same deck wrote seven markers (Ant.b, one for each
+metal's cumulative ratio).
+
 Not run or not checked
 ----------------------
 

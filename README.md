@@ -137,7 +137,7 @@ figures (release-1) are in run record 11-release.
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same |
 | abandoned frame | beats sent as a prefix of the frame, with its tlast and tuser | abandon case passes (release 1.0 fails it) | the same |
 | slew, capacitance, fanout | Liberty limits | `electrical` passes | `electrical` passes |
-| antennas | none | `antenna` passes | `antenna` passes |
+| antennas | none | `antenna` passes; the kit's deck without diode credit marks nothing on the GDS | the same |
 | outline | 1.5:1, short edges west and east | 2,729 x 1,819 um (aspect 1.500), frozen | the same, frozen |
 | utilization | 52% routed | 52.2% | 52.2% |
 | keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | none found | none found |
