@@ -73,7 +73,7 @@ scan-shift-sim: $(FLOW_DIR)/4_place.odb
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench and its mutants on the base revision's patched sources, the ECO
-# revision's bench, the abandon case at 10 multipliers, then the flow through placement with its
+# revision's bench, both abandon cases at 10 multipliers, then the flow through placement with its
 # checks.
 ci:
 	python3 model/test_model.py
@@ -81,6 +81,7 @@ ci:
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
 	$(RUN) signoff run signoff/staghorn_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 8 2>&1 | tee build/signoff_ci_eco.log
 	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10 '+test=malformed +then=abandon' 2>&1 | tee build/bench_10.log
+	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10_late '+test=late_abandon' 2>&1 | tee build/bench_10_late.log
 	$(MAKE) ci-flow
 
 include flow/eco.mk

@@ -70,7 +70,8 @@
       "+test=disp_reset",
       "+test=both_resets",
       "+test=random_resets +seed=11",
-      "+test=edges"
+      "+test=edges",
+      "+test=late_abandon"
     ]
   },
   "spec": "doc/interface.rst",

@@ -218,10 +218,16 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        beat at the new width's last word of a wider row gets one. The bench
        showed the first with the header sent 106 core cycles after the
        last input beat of R(1) of a 64 or 96-wide frame at 5 multipliers,
-       and 50 at 10.
+       and 50 at 10. The second needs a raster packet without a mask row
+       (R(H-8) on), where the unpacker and the warp hold nine contrast
+       words. It showed with a 64-wide header sent 42 core cycles after
+       R(62) of a 96 x 64 frame at 5 multipliers, and 18 at 10 (row 62's
+       word 15 with tlast).
      - moderate
      - ``beat_push`` is gated by ``flush``, applied as a functional ECO to
        both revisions (release 1.1).
      - ``malformed`` with its second case ``abandon`` (the header swept
        over every core cycle of the last two output beats of row 1, from 64
-       to 96 wide and from 96 to 64)
+       to 96 wide and from 96 to 64), and ``late_abandon`` (the header
+       swept over one output beat period around the completion of row 62's
+       word 15, from 96 to 64 wide)

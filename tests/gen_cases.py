@@ -50,6 +50,11 @@ NO_ROW = 0xFFFFFFFF
 # 106, for 64 and 96 wide frames alike), and 36 to 51 over two periods around it at 10 (at 50). Short
 # pauses change nothing, because the header then waits for the unpacker to drain.
 ABANDON_PAUSES = list(range(36, 52)) + list(range(80, 112))
+# Core cycles from the last beat of R(62) of a 96 x 64 frame to a 64-wide frame's configuration header. R(56) on
+# carry no mask row, so the unpacker's pipeline can hold five contrast words and the warp's entries four more. The
+# flush then meets the completion of row 62's word 15, the new width's last word, at 42 at 5 multipliers and at 18
+# at 10. Each is covered by one output beat period of pauses, since every pause costs a whole frame.
+LATE_ABANDON_PAUSES = list(range(15, 23)) + list(range(35, 51))
 TABLE = model.example_table()
 
 
@@ -821,6 +826,38 @@ def abandon():
     case.write()
 
 
+def late_abandon():
+    case = Case("late_abandon")
+    contrast, mask = angiogram(131, 96, 64)
+    wide = FramePair(contrast, mask, 30000)
+    contrast, mask = angiogram(132, 64, 64)
+    narrow = FramePair(contrast, mask, 34000)
+
+    # the wide frame is sent up to the end of R(62), so rows 0 to 62 can come out
+    cut = wide.beats[:header_indices(wide.beats, model.RASTER)[-1]]
+    rows = wide.expected[:63 * wide.width // 4]
+    rows_eco = wide.expected_eco[:63 * wide.width // 4]
+
+    # the narrow frame that abandons it is abandoned in its turn after its first block packet
+    narrow_cut = narrow.beats[:header_indices(narrow.beats, model.BLOCK)[1]]
+    for pause in LATE_ABANDON_PAUSES:
+        case.expect_frame(rows, rows_eco, wide.width, CUT, NO_ROW, wide.height)
+        case.send(cut)
+        case.command(PAUSE, pause)
+        case.expect_frame([], [], narrow.width, CUT, NO_ROW, narrow.height)
+        case.send(narrow_cut)
+    case.frame(narrow)
+    case.command(WAIT_OUTPUT)
+
+    # the model gives an abandoned frame the whole frame's beats of the rows received
+    stream = (cut + narrow_cut) * len(LATE_ABANDON_PAUSES) + narrow.beats
+    for edge, expected in (("zero", rows), ("replicate", rows_eco)):
+        frames = model.decode_stream(stream, edge)
+        assert [frame.status for frame in frames] == ["abandoned"] * (len(frames) - 1) + ["complete"]
+        assert all(frame.beats == (expected if index % 2 == 0 else []) for index, frame in enumerate(frames[:-1]))
+    case.write()
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     measured("workload", 101, 256, 128, 32768, 1)
@@ -836,6 +873,7 @@ def main():
     random_resets()
     edges()
     abandon()
+    late_abandon()
     return 0
 
 
