@@ -81,7 +81,7 @@ ci:
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
 	$(RUN) signoff run signoff/staghorn_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 8 2>&1 | tee build/signoff_ci_eco.log
 	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10 '+test=malformed +then=abandon' 2>&1 | tee build/bench_10.log
-	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10_late '+test=late_abandon' 2>&1 | tee build/bench_10_late.log
+	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10_late '+test=back_to_back +then=late_abandon' 2>&1 | tee build/bench_10_late.log
 	$(MAKE) ci-flow
 
 include flow/eco.mk

@@ -840,6 +840,8 @@ def late_abandon():
 
     # the narrow frame that abandons it is abandoned in its turn after its first block packet
     narrow_cut = narrow.beats[:header_indices(narrow.beats, model.BLOCK)[1]]
+    case.command(RESET, BOTH, MINIMUM_RESET_PS, MINIMUM_RESET_PS)
+    case.command(WAIT_RELEASE)
     for pause in LATE_ABANDON_PAUSES:
         case.expect_frame(rows, rows_eco, wide.width, CUT, NO_ROW, wide.height)
         case.send(cut)

@@ -63,15 +63,14 @@
       "+test=narrow",
       "+test=surfaces",
       "+test=backpressure +seed=7",
-      "+test=back_to_back",
+      "+test=back_to_back +then=late_abandon",
       "+test=borders",
       "+test=malformed +then=abandon",
       "+test=core_reset",
       "+test=disp_reset",
       "+test=both_resets",
       "+test=random_resets +seed=11",
-      "+test=edges",
-      "+test=late_abandon"
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",
