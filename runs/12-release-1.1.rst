@@ -237,4 +237,5 @@ Not run or not checked
   the routed layout in shift mode. The stage's own estimate before routing
   was optimistic by up to 0.055 ns on 14 of 66 inputs in development.
 - The false tlast at a wider row's middle word is argued from the RTL and
-  not produced by a test.
+  not produced by a test in this run (run record 13-late-abandon produces
+  it later).

@@ -309,3 +309,15 @@ and taps plus macros, over the core.
      - 52.2%
      - 2,729 x 1,819
      - 12-release-1.1
+   * - late-abandon
+     - 4a865d4
+     - sign-off of lock, design, bench, coverage, mutants and gatesim on release-2's build of both 1.1 revisions, with the late_abandon case; all pass
+     -
+     -
+     -
+     -
+     -
+     - 54,497 and 54,476
+     - 52.2%
+     - 2,729 x 1,819
+     - 13-late-abandon

@@ -52,6 +52,12 @@ both configurations:
     SIGNOFF PASS staghorn: 32 passed; not applicable: levels, faults
     SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
 
+Later commits add the late_abandon case to the bench and records of
+runs; they change no RTL, constraint or flow script. At commit 4a865d4,
+run late-abandon ran the sign-off command's lock, design, bench, coverage,
+mutants and gate-level simulation checks on release-2's build of both
+revisions, and all passed. No full `make signoff` has run since release-2.
+
 Release 1.0 is commit b6b006f, built by run release-1 (run record
 11-release). It is the start of both ECOs and carries the fault of review
 row C6 in both revisions.
@@ -62,12 +68,18 @@ Closed:
   table (`doc/design_review.rst`, including C1 to C6 for the changes after
   the first routed pass).
 - Bit-exact reference model with both edge rules, full RTL, and a
-  self-checking bench of twelve runs for each revision, one of which runs
-  the abandon case after the malformed one. CI runs the model's tests,
+  self-checking bench of twelve runs for each revision, two of which run
+  an abandon case after another case. CI runs the model's tests,
   `signoff run --only lock,design,bench,coverage,mutants` on the base
-  revision's patched sources, the bench of the ECO revision, the abandon
-  case at 10 multipliers, and the flow through placement with its checks
+  revision's patched sources, the bench of the ECO revision, both abandon
+  cases at 10 multipliers, and the flow through placement with its checks
   and `signoff run --early`.
+- Both forms of the fault of review row C6 are produced by the bench: the
+  abandon case loses a row's last tlast, and the late_abandon case (added
+  after release 1.1, commit 4a865d4) gives a false tlast at the new width's
+  last word. Both 1.1 revisions pass both cases in bench, coverage, mutants
+  and gate-level simulation of release-2's netlists (run late-abandon, run
+  record 13-late-abandon).
 - Constraints for both modes, and the flow from synthesis through scan,
   floorplan, grid, placement, clock tree, routing, the scripted repair on the
   routed database, fill, GDS and views.
@@ -80,11 +92,10 @@ Closed:
 
 Open:
 - Release 1.0 (commit b6b006f) and any build of the frozen sources in
-  `rtl/` carry the fault of review row C6: the abandon case fails on them at
-  5 and at 10 multipliers (run record 12-release-1.1). Only the 1.1
-  revisions, built from the patched sources, are fixed.
-- The second form of that fault, a false tlast on a wider row's beat at the
-  new width's last word, follows from the RTL but no test produces it.
+  `rtl/` carry the fault of review row C6: the abandon and late_abandon
+  cases fail on them at 5 and at 10 multipliers (run records 12-release-1.1
+  and 13-late-abandon). Only the 1.1 revisions, built from the patched
+  sources, are fixed.
 - One mutant of the draw survives (29 of 30 caught over all modules, 20 of
   20 in control logic, run release-2): `~last_column` in the segment load of
   the shift field (`segment_load`). A segment boundary always lies left of
@@ -107,9 +118,12 @@ Open:
 - The plan estimated two new flops for the edge ECO. The function needs
   none: the 24 zero-flag registers become constant and are removed. The
   fix adds none either.
-- The bench's twelve runs take about 36 s together under load against the
-  guide of 40 s, and the malformed run with the abandon case is now the
-  longest at gate level (about 15 minutes a start on the final netlist).
+- The bench's twelve runs take 28 s of simulation in sign-off's bench
+  check (run late-abandon) against the guide of 40 s, and the malformed run
+  with the abandon case is the longest at gate level (about 15 minutes a
+  start on the final netlist). The late_abandon case covers one output beat
+  period around its hit at each multiplier count, not two, because every
+  pause costs a whole frame.
 - Sign-off's DRC notes in every run that density was not checked, and
   the SRAMs are black boxes in DRC and LVS. The `make signoff` runs ran the
   kit's main and extra rules (862 rules, no marker); the `--release` runs
@@ -135,7 +149,7 @@ figures (release-1) are in run record 11-release.
 | west and east port budgets | 3.5 ns and 6.0 ns | `sdc` and `clocks` pass | `sdc` and `clocks` pass |
 | throughput | 6.8 M cycles a 1024 x 1024 pair (5 multipliers) | 208,523 cycles for 256 x 128, 6.67 M scaled (0.981 of the budget) | the same |
 | 64-wide frame | its share of the same limit | 104,394 of 106,250 cycles (64 x 256) | the same |
-| abandoned frame | beats sent as a prefix of the frame, with its tlast and tuser | abandon case passes (release 1.0 fails it) | the same |
+| abandoned frame | beats sent as a prefix of the frame, with its tlast and tuser | abandon and late_abandon cases pass (release 1.0 fails both; late_abandon from run late-abandon) | the same |
 | slew, capacitance, fanout | Liberty limits | `electrical` passes | `electrical` passes |
 | antennas | none | `antenna` passes; the kit's deck without diode credit marks nothing on the GDS | the same |
 | outline | 1.5:1, short edges west and east | 2,729 x 1,819 um (aspect 1.500), frozen | the same, frozen |
@@ -193,7 +207,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's unit tests, `signoff run signoff/staghorn.toml --only
 lock,design,bench,coverage,mutants` on the base revision's patched sources,
-the ECO revision's bench, the abandon case at 10 multipliers
+the ECO revision's bench, both abandon cases at 10 multipliers
 (`scripts/bench_multipliers.sh`), the flow through placement with the
 floorplan, scan and select-register checks and the macro clock advance, and
 `signoff run --early` on the placed database.
