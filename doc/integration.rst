@@ -103,6 +103,12 @@ Notes on the views:
   (``*C_UNIT`` 1.12, 1 and 0.88 PF). Resistance is nominal at every corner.
 - The SDC of each mode is the project's constraints read on the built clock
   tree, so every port budget names its reference register pin.
+- The GDS holds filler cells but no Activ, GatPoly or metal fill, and fails
+  the kit's minimum densities on its own (Activ 31.8%, Metal1 25.0%, Metal2
+  to Metal5 8.3 to 18.4% against 35%, TopMetal1 5.7% against 25%, in
+  staghorn 1.1 of run release-2). The chip's fill has to cover the block.
+  The abstract obstructs every layer over the block, so that fill has to
+  be placed from the merged GDS, not from the abstract.
 - The abstract has the pins below and obstructs every layer the block uses,
   Metal1 to TopMetal1, over the block. Over the keep-out, Metal1 to Metal4
   are left open. TopMetal2 holds nothing of the block. In the abstract

@@ -228,6 +228,54 @@ wrote no marker. On a small layout of one gate with 100 um2 of Metal1 on
 it and no driver, the same deck wrote seven markers (Ant.b, one for each
 metal's cumulative ratio).
 
+Density
+-------
+
+Sign-off's DRC leaves density out. We ran the kit's ``density.drc`` on its
+own on staghorn 1.1's GDS of release-2 (``klayout -b -r
+$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc``
+with ``input``, ``topcell`` and ``threads=8``, 19 minutes). The block
+carries filler cells but no Activ, GatPoly or metal fill, so every minimum
+fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - kit's range
+   * - Activ
+     - 31.77%
+     - 35 to 55%
+   * - GatPoly
+     - 24.69%
+     - at least 15%
+   * - Metal1
+     - 25.02%
+     - 35 to 60%
+   * - Metal2
+     - 15.04%
+     - 35 to 60%
+   * - Metal3
+     - 18.41%
+     - 35 to 60%
+   * - Metal4
+     - 17.03%
+     - 35 to 60%
+   * - Metal5
+     - 8.25%
+     - 35 to 60%
+   * - TopMetal1
+     - 5.73%
+     - 25 to 70%
+   * - TopMetal2
+     - 0.00%, the chip's layer
+     - 25 to 70%
+
+The report holds 118 markers: the global rules AFil.g, M1.j to M5.j,
+TM1.c and TM2.c, and 110 local windows (M1Fil.h to M5Fil.h). The ECO
+revision's GDS differs by about a hundred cells and was not run.
+
 Not run or not checked
 ----------------------
 

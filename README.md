@@ -125,7 +125,11 @@ Open:
   period around its hit at each multiplier count, not two, because every
   pause costs a whole frame.
 - Sign-off's DRC notes in every run that density was not checked, and
-  the SRAMs are black boxes in DRC and LVS. The `make signoff` runs ran the
+  the SRAMs are black boxes in DRC and LVS. The block has no Activ or
+  metal fill, and the kit's density deck, run on its own on staghorn 1.1's
+  GDS of release-2, fails the minimum density of Activ and of Metal1 to
+  TopMetal1 (run record 12-release-1.1, integration notes). Fill is left
+  to the chip. The `make signoff` runs ran the
   kit's main and extra rules (862 rules, no marker); the `--release` runs
   ran 590 rules, leaving the extra ones out as the command does above
   10,000 cells.
