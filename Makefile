@@ -57,8 +57,10 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 macro-advance: $(FLOW_DIR)/4_place.odb
 	$(RUN) $(OPENROAD) scripts/macro_clock_advance.tcl 2>&1 | tee $(LOG_DIR)/macro_clock_advance.log
 
+EARLY_CONFIG = signoff/staghorn.toml
+
 early: $(FLOW_DIR)/4_place.odb
-	$(RUN) signoff run signoff/staghorn.toml --early $(FLOW_DIR)/4_place.odb 2>&1 | tee $(LOG_DIR)/early.log
+	$(RUN) signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/4_place.odb 2>&1 | tee $(LOG_DIR)/early.log
 
 ci-flow: check-select-registers check-floorplan macro-advance early
 
@@ -87,6 +89,7 @@ ci:
 include flow/eco.mk
 include flow/backend.mk
 include flow/repair.mk
+include flow/staghorn24.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

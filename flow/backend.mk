@@ -9,7 +9,7 @@ TECH_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
             $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
             $(ADDITIONAL_LEFS)
 
-.PHONY: cts route finish gds views pins cts-advance routed-advance check-layout check-routed-floorplan signoff signoff-run
+.PHONY: cts route finish gds views pins cts-advance routed-advance check-layout check-routed-floorplan signoff signoff-released
 
 # CLOCK TREE
 cts: $(FLOW_DIR)/5_cts.odb
@@ -91,6 +91,19 @@ $(PIN_FILES) &: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 	$(RUN) $(OPENROAD) scripts/pin_order.tcl 2>&1 | tee $(LOG_DIR)/7_pin_order.log
 
 # SIGN-OFF
+# make signoff builds and signs off the released line and staghorn24 side by side, each in a make
+# of its own whose output goes to its log. The released line runs on 4 threads (8 in routing) and
+# staghorn24 on 4 (7 in routing), so that the two never ask for more than the machine's 15 cores.
+signoff:
+	mkdir -p build
+	status=0; \
+	$(MAKE) signoff-released > build/signoff_released.log 2>&1 & released=$$!; \
+	$(MAKE) signoff-staghorn24 > build/signoff_staghorn24.log 2>&1 & derivative=$$!; \
+	wait $$released || { echo "FAILED released line"; status=1; }; \
+	wait $$derivative || { echo "FAILED staghorn24"; status=1; }; \
+	grep -h '^revision\|^FAILED\|^SIGNOFF' build/signoff_released.log build/signoff_staghorn24.log; \
+	exit $$status
+
 # From a clean checkout this builds release 1.0's base layout and the base revision's ECO, then
 # finishes and signs off both revisions of release 1.1, each in a make of its own whose output goes
 # to its log: its views, its sign-off run and the project's scripts on its final database, netlist
@@ -98,7 +111,7 @@ $(PIN_FILES) &: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 REVISION_CHECKS = revision-signoff-run revision-check-routed-floorplan revision-check-layout revision-routed-advance \
                   revision-scan-shift-sim revision-four-state-sim
 
-signoff: $(FLOW_DIR)/6_final.odb $(fix_DIR)/6_final.odb
+signoff-released: $(FLOW_DIR)/6_final.odb $(fix_DIR)/6_final.odb
 	status=0; jobs=""; \
 	for revision in $(REVISIONS); do \
 	  $(MAKE) signoff-revision REVISION=$$revision > $(LOG_DIR)/signoff_$$revision.log 2>&1 & jobs="$$jobs $$!"; \
@@ -129,16 +142,16 @@ revision-check-routed-floorplan: $(REVISION_DIR)/6_final.odb
 	$(RUN) env CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/$(REVISION)_check_routed_floorplan.log
 
 revision-check-layout: $(REVISION_DIR)/6_final.odb
-	$(MAKE) check-layout FLOW_DIR=$(REVISION_DIR) CHECK_CONGESTION=$(REVISION_DIR)/reports/congestion_eco.rpt \
+	$(MAKE) check-layout FLOW_DIR=$(REVISION_DIR) CHECK_CONGESTION=$(or $($(REVISION)_CONGESTION),$(REVISION_DIR)/reports/congestion_eco.rpt) \
 	  -o $(REVISION_DIR)/6_final.odb
 
 revision-routed-advance: $(REVISION_DIR)/views/$(DESIGN_NAME).lef
 	$(MAKE) routed-advance FLOW_DIR=$(REVISION_DIR) -o $(REVISION_DIR)/6_final.odb -o $(REVISION_DIR)/views/$(DESIGN_NAME).lef
 
 revision-scan-shift-sim: $(REVISION_DIR)/6_final.v
-	$(RUN) scripts/scan_shift_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/reports/scan_chains.txt 2>&1 \
+	$(RUN) env SIM_WORK=build/bench/$(REVISION)_scan_shift scripts/scan_shift_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/reports/scan_chains.txt 2>&1 \
 	  | tee $(LOG_DIR)/$(REVISION)_scan_shift_sim.log
 
 revision-four-state-sim: $(REVISION_DIR)/6_final.v $(REVISION_DIR)/src/patched
-	$(RUN) scripts/four_state_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/src/tb/staghorn_four_state_tb.sv 2>&1 \
+	$(RUN) env SIM_WORK=build/bench/$(REVISION)_four_state scripts/four_state_sim.sh $(REVISION_DIR)/6_final.v $(REVISION_DIR)/src/tb/staghorn_four_state_tb.sv 2>&1 \
 	  | tee $(LOG_DIR)/$(REVISION)_four_state_sim.log

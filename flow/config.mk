@@ -36,6 +36,7 @@ export NUM_CORES = 4
 export DIE_WIDTH = 2729
 export DIE_HEIGHT = 1819
 export CORE_MARGIN = 20
+export COLUMN_GAP = 46
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -44,3 +45,6 @@ export PLACE_DENSITY = 0.60
 export TAP_SELECT_DENSITY = 0.50
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.03
+
+# CHECKS
+export PLACED_ESTIMATE = 50500

@@ -67,7 +67,7 @@ set bank_e0 [find_macro *bank_e0*]
 set sram_width [ord::dbu_to_microns [[$bank_e0 getMaster] getWidth]]
 set bank_height [ord::dbu_to_microns [[$bank_e0 getMaster] getHeight]]
 set channel 90.0
-set column_gap 46.0
+set column_gap $::env(COLUMN_GAP)
 set west_gap 40.0
 
 # line banks: column B flush with the east core edge, column A one gap west of it

@@ -41,8 +41,10 @@ set core [$block getCoreArea]
 set core_area [expr {([um [$core xMax]] - [um [$core xMin]]) * ([um [$core yMax]] - [um [$core yMin]])}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" $cells $cell_area $macro_area $core_area]
-# Corrected estimate of the implementation plan (Units and sizes)
-result [expr {abs($cells - 50500) <= 5050}] "placed cells $cells (corrected estimate 50,500, within 10%)"
+# The plan's corrected estimate for this grade, within 10%, and the specification's ceiling
+set estimate $::env(PLACED_ESTIMATE)
+result [expr {abs($cells - $estimate) <= 0.1 * $estimate}] "placed cells $cells (estimate $estimate, within 10%)"
+result [expr {$cells <= 62000}] "placed cells $cells (ceiling 62,000)"
 result [expr {abs($utilization - 52.0) <= 2.0}] [format "utilization %.1f%% (target 52%%, within 2 points)" $utilization]
 
 # DELAY CELLS AT MACRO INPUTS
@@ -151,7 +153,7 @@ foreach lower $macros {
     if {abs($left - $upper_left) < 1.0 && $upper_bottom > $top && $upper_bottom - $top < 200.0} {
       lappend channels [list $left $top $right $upper_bottom]
     }
-    if {abs($bottom - $upper_bottom) < 1.0 && $upper_left > $right && $upper_left - $right < 100.0} {
+    if {abs($bottom - $upper_bottom) < 1.0 && $upper_left > $right && $upper_left - $right < 200.0} {
       lappend channels [list $right $bottom $upper_left $top]
     }
   }

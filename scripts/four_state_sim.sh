@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-WORK=build/bench/four_state
+WORK=${SIM_WORK:-build/bench/four_state}
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
 NETLIST=${1:-build/flow/1_synth.v}
 BENCH=${2:-tb/staghorn_four_state_tb.sv}

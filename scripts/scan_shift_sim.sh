@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-WORK=build/bench/scan_shift
+WORK=${SIM_WORK:-build/bench/scan_shift}
 LIBS=$PDK_ROOT/ihp-sg13g2/libs.ref
 REPORT=${2:-build/flow/reports/scan_chains.txt}
 mkdir -p $WORK

@@ -1,0 +1,64 @@
+include = "signoff/staghorn24.limits.toml"
+design = "staghorn24/design.json"
+patience = 4
+
+[files]
+synth = "build/staghorn24/1_synth.v"
+odb = "build/staghorn24/6_final.odb"
+gds = "build/staghorn24/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into nine chains after synthesis"
+
+[power]
+workload = "test=workload"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_disp_n"]
+modes = ["func"]
+reason = "reset pins: asserted asynchronously, released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.second_stage", "u_reset_disp.second_stage"]
+reason = "each side of the output FIFO learns of the other domain's reset through a two-flop synchronizer and clears itself synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_binary[3]", "u_out_fifo.read_binary[3]"]
+stages = 3
+gated_by = ["u_out_fifo.u_display_running.*", "u_out_fifo.u_core_running.*"]
+reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so that flop is named after the binary count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_out_fifo.g_entry*.stored"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written and held until the read pointer passes"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[62]"]
+reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
