@@ -1,5 +1,4 @@
-.PHONY: staghorn24-src staghorn24-synth staghorn24-place staghorn24-route staghorn24-gds staghorn24-ci-flow \
-        staghorn24-ci staghorn24-checks signoff-staghorn24
+.PHONY: staghorn24-src staghorn24-ci signoff-staghorn24
 
 # THE 24 FRAMES/S GRADE
 # staghorn24 is release 1.1's base revision at MULTIPLIERS = 10 with its own RTL changes, on an
@@ -27,8 +26,9 @@ $(staghorn24_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv) $(staghorn24_PATCHES)
 
 staghorn24-src: $(staghorn24_SRC)/patched
 
-# STAGES
-staghorn24-synth staghorn24-place staghorn24-route staghorn24-gds staghorn24-ci-flow: staghorn24-%: $(staghorn24_SRC)/patched
+# STAGES AND CHECKS
+# Any released target in staghorn24's build, such as staghorn24-place or staghorn24-check-floorplan.
+staghorn24-%: $(staghorn24_SRC)/patched
 	$(STAGHORN24) $*
 
 # CONTINUOUS INTEGRATION
