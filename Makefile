@@ -75,21 +75,23 @@ scan-shift-sim: $(FLOW_DIR)/4_place.odb
 
 # CONTINUOUS INTEGRATION
 # The model's tests, the bench and its mutants on the base revision's patched sources, the ECO
-# revision's bench, both abandon cases at 10 multipliers, then the flow through placement with its
-# checks.
+# revision's bench and the flow through placement with its checks. Then staghorn24: both abandon
+# cases with and without the fix of review row C6, its bench, coverage and mutants, and its flow
+# through placement with the same checks.
 ci:
 	python3 model/test_model.py
 	$(MAKE) $(fix_DIR)/src/patched $(eco_DIR)/src/patched
 	$(RUN) signoff run signoff/staghorn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8 2>&1 | tee build/signoff_ci.log
 	$(RUN) signoff run signoff/staghorn_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j 8 2>&1 | tee build/signoff_ci_eco.log
-	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10 '+test=malformed +then=abandon' 2>&1 | tee build/bench_10.log
-	$(RUN) scripts/bench_multipliers.sh $(fix_DIR)/src/rtl 10 build/bench_10_late '+test=back_to_back +then=late_abandon' 2>&1 | tee build/bench_10_late.log
 	$(MAKE) ci-flow
+	$(MAKE) staghorn24-abandon
+	$(MAKE) staghorn24-ci
 
+# staghorn24's settings come first, since the sign-off rules name its build folder in their prerequisites.
+include flow/staghorn24.mk
 include flow/eco.mk
 include flow/backend.mk
 include flow/repair.mk
-include flow/staghorn24.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,4 +1,4 @@
-.PHONY: staghorn24-src staghorn24-ci signoff-staghorn24
+.PHONY: staghorn24-src staghorn24-abandon staghorn24-ci signoff-staghorn24
 
 # THE 24 FRAMES/S GRADE
 # staghorn24 is release 1.1's base revision at MULTIPLIERS = 10 with its own RTL changes, on an
@@ -17,14 +17,42 @@ STAGHORN24 = $(MAKE) FLOW_DIR=$(staghorn24_DIR) \
   DIE_WIDTH=2790 DIE_HEIGHT=1860 COLUMN_GAP=106 PLACED_ESTIMATE=60200 ROUTE_THREADS=7 EARLY_CONFIG=$(staghorn24_CONFIG)
 
 # PATCHED SOURCES
+# A copy of rtl/ and tb/ in the folder of the target, with the listed patches applied in order.
+define patch_copy
+rm -rf $(dir $@)
+mkdir -p $(dir $@)
+cp -r rtl tb $(dir $@)
+for patch in $(1); do patch -d $(dir $@) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+touch $@
+endef
+
 $(staghorn24_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv) $(staghorn24_PATCHES)
-	rm -rf $(staghorn24_SRC)
-	mkdir -p $(staghorn24_SRC)
-	cp -r rtl tb $(staghorn24_SRC)/
-	for patch in $(staghorn24_PATCHES); do patch -d $(staghorn24_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
+	$(call patch_copy,$(staghorn24_PATCHES))
 
 staghorn24-src: $(staghorn24_SRC)/patched
+
+# ABANDON CASES
+# Review row D3: on staghorn24's sources both abandon cases must pass, and without the fix of
+# review row C6 both must fail, so that they still reach the false tlast at 10 multipliers.
+staghorn24_UNFIXED = $(staghorn24_DIR)/unfixed
+ABANDON_CASES = abandon:'+test=malformed +then=abandon' late_abandon:'+test=back_to_back +then=late_abandon'
+
+$(staghorn24_UNFIXED)/patched: $(wildcard rtl/*.sv tb/*.sv) $(sort $(wildcard staghorn24/*.patch))
+	$(call patch_copy,$(sort $(wildcard staghorn24/*.patch)))
+
+staghorn24-abandon: $(staghorn24_SRC)/patched $(staghorn24_UNFIXED)/patched
+	mkdir -p $(staghorn24_DIR)/bench
+	status=0; \
+	for entry in $(ABANDON_CASES); do \
+	  name=$${entry%%:*}; plusargs=$${entry#*:}; \
+	  scripts/bench_multipliers.sh $(staghorn24_SRC)/rtl 10 $(staghorn24_DIR)/bench/$${name}_fixed "$$plusargs" \
+	    || { echo "FAILED $$name fails with the fix"; status=1; }; \
+	  scripts/bench_multipliers.sh $(staghorn24_UNFIXED)/rtl 10 $(staghorn24_DIR)/bench/$${name}_unfixed "$$plusargs" \
+	    > $(staghorn24_DIR)/bench/$${name}_unfixed.log 2>&1 && { echo "FAILED $$name passes without the fix"; status=1; }; \
+	  grep -h "BENCH FAIL test=.* output mismatch" $(staghorn24_DIR)/bench/$${name}_unfixed.log \
+	    || { echo "FAILED $$name without the fix fails otherwise than by an output mismatch"; status=1; }; \
+	done; \
+	exit $$status
 
 # STAGES AND CHECKS
 # Any released target in staghorn24's build, such as staghorn24-place or staghorn24-check-floorplan.
