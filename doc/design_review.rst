@@ -231,3 +231,93 @@ layout run that covers it; the run names are the bench's ``+test=`` values.
        to 96 wide and from 96 to 64), and ``late_abandon`` (the header
        swept over one output beat period around the completion of row 62's
        word 15, from 96 to 64 wide)
+
+Review of staghorn24
+--------------------
+
+The plan's section on staghorn24, the 24 frames/s grade at 10 multipliers
+on a new outline beside the released line, was reviewed in one further pass
+that had only the requirements, the plan and the released design's records.
+It worked the grade's budgets. Its findings were checked against the cited
+figures, and the plan carries the fixes. Run s24-pass-1 is staghorn24's
+first full pass (run record 14-staghorn24-first-pass).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan widened the middle band by moving the class 0 and class 1
+       macro rows apart. Four macro rows (4 x 191.34 um) and two 90 um
+       channels already fill the core height, so the band is
+       1,820 - 945.36 = 874.6 um on a 1,820 um core. A taller band needs a
+       taller die, which at 1.5:1 lowers utilization below 52% (2,828 x
+       1,885 um gives 50.4%). The taller core adds only 41 x 1,615 = 66,200
+       um2 to the band against 0.107 mm2 of new multiplier cells, while the
+       west zone gains 153,400 um2.
+     - serious
+     - The growth goes into the width. Column A moves west by about 60 um
+       against column B, which widens the column gap and adds about 52,000
+       um2 to the band, and the west zone stays about as wide as in release
+       1.1.
+     - first placement of s24-pass-1: the band's placement density and
+       global-route usage against release 1.1's (``scripts/band_report.tcl``),
+       no overflow in a macro channel; the layout check on the routed
+       layout
+   * - D2
+     - The plan expected about 59,000 placed cells and a 5% margin to the
+       62,000 ceiling. Release 1.1 places 1.28 times its logic count
+       besides its ties, which gives about 60,200 at 10 multipliers, a 2.9%
+       margin. The layout check held the count to 50,500 within 10% (at
+       most 55,550), so it would fail the derivative.
+     - moderate
+     - staghorn24's estimate is 60,200, its own in the layout check, which
+       also holds the count to the 62,000 ceiling. The reserve is named:
+       about 1,600 ties, the hold cells at the macro inputs, repair buffers.
+     - ``scripts/check_layout.tcl`` on s24-pass-1's routed layout; the
+       locked cell ceiling in sign-off
+   * - D3
+     - The plan registered the contrast FIFO's ready in the derivative. The
+       die grows by 61 um, so the path (+0.739 ns) gains little, and a
+       registered ready costs a FIFO entry. R(1)'s last beat would then be
+       taken one contrast word (8 core cycles) later, and the late_abandon
+       case, which covers one output beat around its hit, could pass
+       without reaching the false tlast.
+     - moderate
+     - The unpacker is kept as released, and the weakness stays listed.
+       Both abandon cases are run on staghorn24's sources with the fix of
+       review row C6 removed, where both must fail.
+     - ``make staghorn24-abandon`` (in CI): without the fix abandon fails at
+       frame 28 beat 31 and late_abandon at frame 6 beat 1503, both by an
+       output mismatch in tlast; with it both pass
+   * - D4
+     - The plan said the warp's adder depth at 10 multipliers is that of 5.
+       That holds for the horizontal pass only. The vertical pass adds two
+       products and the partial sum each cycle, three operands where 5
+       multipliers add two.
+     - moderate
+     - If that accumulate lies within 5% of the period at the first
+       placement, a pair-sum stage goes ahead of it. Its latency fits the
+       300 cycles of fill. At the first placement it did not: the warp
+       already registers the cycle's signed terms ahead of the accumulate
+       (worst slack +1.601 ns), and the accumulate itself adds two operands
+       (+2.298 ns), so no stage is added.
+     - placed timing of s24-pass-1 at the slow corner with scan, clock
+       gates, OCV and uncertainty; the workload's 4,575,552 cycles scaled
+       against 4.8 M
+   * - D5
+     - A full rebuild of release 1.1 took 3 h 04 min. The derivative adds a
+       full build about 10% larger, an ECO and two sign-offs, so make
+       signoff in series takes more than 6 h 10 min, past the working
+       session in which a release run must finish.
+     - moderate
+     - make signoff builds the released line and staghorn24 as independent
+       targets that run side by side at pinned thread counts, about 3.5 h.
+     - s24-pass-1 and rebuild-1.1, which ran the two targets side by side
+       from clean checkouts; the release run of both lines with
+       staghorn24's ECO revision is still to come

@@ -417,3 +417,163 @@ a 64-pixel-wide frame against its own cycle limit, back-pressure on both
 streams, back-to-back frames with different configurations, shifts of plus
 and minus 4.5 pixels, frame borders, the subpixel rules, malformed traffic
 and each reset alone and together in mid-traffic.
+
+staghorn24, the 24 frames/s grade
+---------------------------------
+
+Releases 1.0 and 1.1 run at 5 multipliers, 4 cycles a pixel and 16.9
+frames/s. staghorn24 is the grade that the specification plans, 10
+multipliers and a 1024 x 1024 frame pair in 4.8 M cycles (24 frames/s). It
+is a new implementation of the same block beside the released line: the
+same top, ports, clocks, modes, constraints, pin order and flow scripts, on
+an outline of its own. Its function is release 1.1's base revision, fix of
+review row C6 included.
+
+The released line stays buildable as it was. ``rtl/`` keeps release 1.0's
+sources, and staghorn24's sources are a copy that make patches in
+``build/staghorn24/src``: the fix in ``eco/fix``, then the patches in
+``staghorn24/``. So far there is one, which sets ``MULTIPLIERS`` to 10. Each
+later one needs a reason from a report, a review row or a failing run. The
+flow runs the released stages with staghorn24's settings in
+``flow/staghorn24.mk`` (outline, column gap, the layout check's estimate),
+and ``signoff/staghorn24.toml`` includes the locked
+``signoff/staghorn24.limits.toml``. The unpacker is kept as released, and
+the weakness of its contrast-FIFO ready path stays listed (review row D3).
+
+Size
+~~~~
+
+At 10 multipliers eight multipliers do two tap rows a cycle and two do the
+vertical taps. The first synthesis of staghorn24's sources counted 45,290
+logic cells against 40,634 for release 1.1's base revision at 5 (+11.5%),
+buffers and ties aside. Release 1.1 places about 1.28 cells besides its
+ties for each logic cell, which gives about 60,200 placed cells at 10
+multipliers. The layout check takes 60,200 as this grade's estimate, within
+10%, beside the specification's ceiling of 62,000 (review row D2). If the
+ceiling is reached, the reserve is about 1,600 tie cells that further
+merging can remove, the hold cells at the macro inputs (a larger macro
+clock advance) and repair buffers.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 topology is kept, and the scripts derive every position
+from the outline. The first pass uses the planned die of 2,790 x 1,860 um
+(1.5:1, core 20 um inside). Four macro rows and two channels already fill
+the core height, so most of the growth is in the width. The five extra
+multipliers (about 0.107 mm2) go in the middle band with the warp, and the
+band gains only about 66,000 um2 from the taller core. Column A therefore
+moves west by 60 um against column B (a column gap of 106 um instead of 46),
+which adds about 52,000 um2 to the band and leaves the west zone as wide as
+in release 1.1 (review row D1). The channels stay 90 um, the keep-out stays
+150 x 150 um at (2W/3, H/2), and the pin order of every edge is the
+released one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - staghorn24, first pass
+   * - die
+     - 2,729 x 1,819 um
+     - 2,790 x 1,860 um
+   * - column A (even-word banks)
+     - x 1,092.96 to 1,877.44
+     - x 1,093.92 to 1,878.40
+   * - column gap
+     - 46 um
+     - 106 um
+   * - column B (odd-word banks)
+     - x 1,923.84 to 2,708.32
+     - x 1,984.80 to 2,769.28
+   * - middle band (between class 1 and class 0 banks)
+     - y 497.52 to 1,319.22
+     - y 497.52 to 1,360.80
+   * - keep-out
+     - x 1,744 to 1,894, y 834.5 to 984.5
+     - x 1,785 to 1,935, y 855 to 1,005
+
+The edge ECO's provisions are kept: the tap selector's cells are padded to
+about half density, its clock leaves keep a free load, and a scan chain runs
+through it.
+
+Cycle budget at 10 multipliers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bound of the cycle budget above holds with c = 2. The bench, run on
+staghorn24's sources, measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame pair
+     - bound
+     - measured
+     - share of 4.8 M
+   * - 256 x 128 (workload)
+     - 143,485
+     - 142,986 (4,575,552 scaled to 1024 x 1024)
+     - 150,000
+   * - 64 x 256 (64-pixel-wide frame)
+     - 72,189
+     - 71,627 (4,584,128 scaled)
+     - 75,000
+
+The workload leaves 4.7% of the 4.8 M limit. Its fixed costs make it
+scale slightly above the 1024 x 1024 bound of 4,572,669.
+
+Timing
+~~~~~~
+
+Each horizontal pass still sums four products in a cycle, as with 5
+multipliers. The vertical pass adds the products of two tap rows a cycle.
+The released warp already registers the signed terms of a cycle
+(``vertical_terms``) ahead of the accumulate, so the accumulate adds two
+operands at both counts, and only the terms' sum takes the second product.
+At the first placement both lay well clear of 5% of the period (0.435 ns):
+the terms' worst slack was +1.601 ns and the accumulate's +2.298 ns. No
+pair-sum stage is added (review row D4).
+
+Build and run time
+~~~~~~~~~~~~~~~~~~
+
+``make staghorn24-TARGET`` runs any released target in staghorn24's build,
+for example ``make staghorn24-place``. ``make signoff`` builds the released
+line and staghorn24 side by side as independent targets
+(``signoff-released``, ``signoff-staghorn24``), the released line on 4
+threads (8 in detailed routing and repair) and staghorn24 on 4 (7), so that
+the two never ask for more than 15 cores.
+
+RTL freeze of staghorn24
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+staghorn24's RTL is frozen at commit 26b4055, the commit of its first full
+pass (run s24-pass-1): ``rtl/`` with the fix in ``eco/fix`` and
+``staghorn24/multipliers.patch``. The pass called for no RTL change. Its
+placed timing met the period, the vertical accumulate stayed clear of the
+pair-sum stage (review row D4), and the routed repair closed the one long
+path of the routed database, from the warp's tap-row group to the row-bank
+select (-0.485 ns before repair, +0.105 ns after it). From here an RTL
+change needs a reason from a report, a review row or a failing run.
+
+The outline is derived as for release 1.0, from the routed cell area of
+that pass at 52% and 1.5:1, with the core 20 um inside the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells without fill, decap and taps
+     - 1,104,957 um2 (59,535 cells)
+   * - macros
+     - 1,444,102 um2
+   * - core at 52%
+     - 4,902,037 um2
+   * - die at 1.5:1, core 20 um inside
+     - 2,762 x 1,841 um (5.085 mm2), core 2,722 x 1,801 um
+
+The first pass ran on the planned 2,790 x 1,860 um, where the same cells
+fill 51.1% of the core. The next pass uses the derived outline, with the
+column gap of 106 um, and the die's area then joins the locked limits.

@@ -14,7 +14,7 @@ staghorn24_CONGESTION = $(staghorn24_DIR)/reports/congestion.rpt
 
 STAGHORN24 = $(MAKE) FLOW_DIR=$(staghorn24_DIR) \
   VERILOG_FILES="$(patsubst rtl/%,$(abspath $(staghorn24_SRC))/rtl/%,$(sort $(wildcard rtl/*.sv)))" \
-  DIE_WIDTH=2790 DIE_HEIGHT=1860 COLUMN_GAP=106 PLACED_ESTIMATE=60200 ROUTE_THREADS=7 EARLY_CONFIG=$(staghorn24_CONFIG)
+  DIE_WIDTH=2762 DIE_HEIGHT=1841 COLUMN_GAP=106 PLACED_ESTIMATE=60200 ROUTE_THREADS=7 EARLY_CONFIG=$(staghorn24_CONFIG)
 
 # PATCHED SOURCES
 # A copy of rtl/ and tb/ in the folder of the target, with the listed patches applied in order.
@@ -53,6 +53,10 @@ staghorn24-abandon: $(staghorn24_SRC)/patched $(staghorn24_UNFIXED)/patched
 	    || { echo "FAILED $$name without the fix fails otherwise than by an output mismatch"; status=1; }; \
 	done; \
 	exit $$status
+
+# The outline and the column gap are settings on make's command line, so the floorplan is
+# rebuilt when this file changes.
+$(staghorn24_DIR)/2_floorplan.odb: flow/staghorn24.mk
 
 # STAGES AND CHECKS
 # Any released target in staghorn24's build, such as staghorn24-place or staghorn24-check-floorplan.

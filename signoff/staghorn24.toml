@@ -47,10 +47,10 @@ reason = "each side of the output FIFO learns of the other domain's reset throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.write_binary[3]", "u_out_fifo.read_binary[3]"]
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
 stages = 3
 gated_by = ["u_out_fifo.u_display_running.*", "u_out_fifo.u_core_running.*"]
-reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, so that flop is named after the binary count"
+reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, and at 10 multipliers the merged flop keeps the Gray name"
 
 [[crossing]]
 scheme = "qualified"
