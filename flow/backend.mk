@@ -94,6 +94,8 @@ $(PIN_FILES) &: $(FLOW_DIR)/6_final.odb scripts/pin_order.tcl
 # make signoff builds and signs off the released line and staghorn24 side by side, each in a make
 # of its own whose output goes to its log. The released line runs on 4 threads (8 in routing) and
 # staghorn24 on 4 (7 in routing), so that the two never ask for more than the machine's 15 cores.
+# Run side by side from two clean checkouts at these counts, the released line took 3 h 59 min
+# (run rebuild-1.1) and staghorn24's first pass about 3 h 20 min (run s24-pass-1).
 signoff:
 	mkdir -p build
 	status=0; \

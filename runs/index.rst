@@ -321,3 +321,51 @@ and taps plus macros, over the core.
      - 52.2%
      - 2,729 x 1,819
      - 13-late-abandon
+   * - s24-bench
+     - a52375a
+     - staghorn24: sign-off's bench check on release 1.1's base sources at 10 multipliers, all twelve runs pass; coverage and mutants at e8983be
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14-staghorn24-first-pass
+   * - s24-pass-1
+     - 26b4055
+     - staghorn24's first full pass to GDS and a sign-off run of every check; SIGNOFF FAIL on rtl, crossings (a configuration name, since corrected) and record; the project's scripts pass
+     - +0.305 (sign-off)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 59,535
+     - 51.1%
+     - 2,790 x 1,860
+     - 14-staghorn24-first-pass
+   * - rebuild-1.1
+     - a52375a
+     - make signoff-released from a clean checkout, beside s24-pass-1: release 1.0's base and both 1.1 revisions rebuilt, byte for byte through the base revision's DEF; SIGNOFF PASS for both, figures as recorded
+     - +0.275 and +0.284 (sign-off)
+     - 0.000
+     - +0.060 and +0.060
+     - 0
+     - 0
+     - 54,497 and 54,478
+     - 52.2%
+     - 2,729 x 1,819
+     - 14-staghorn24-first-pass
+   * - s24-outline
+     - 2630d8d
+     - staghorn24 on the derived outline, in the working build, through detailed routing: placement 49.2%, no global-route overflow
+     - -0.054 (global route)
+     - -0.086
+     - +0.027
+     - 0
+     - 0
+     -
+     -
+     - 2,762 x 1,841
+     - 14-staghorn24-first-pass

@@ -12,6 +12,10 @@ AXI4-Stream. clk_core runs at 115 MHz, the output side at 74.25 MHz. The
 block is one flat design of about 54,400 placed cells around ten SRAM
 macros.
 
+Release 1.1 is the released design, at 5 multipliers (16.9 frames/s).
+staghorn24, the 24 frames/s grade at 10 multipliers, is in development
+beside it (see below).
+
 It ships in two revisions. The base revision, staghorn, reads a bicubic tap
 outside the frame as zero. The ECO revision, staghorn_eco, reads the nearest
 edge pixel instead. Release 1.1 of both is made by scripted ECOs on release
@@ -53,10 +57,21 @@ both configurations:
     SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
 
 Later commits add the late_abandon case to the bench and records of
-runs; they change no RTL, constraint or flow script. At commit 4a865d4,
-run late-abandon ran the sign-off command's lock, design, bench, coverage,
-mutants and gate-level simulation checks on release-2's build of both
-revisions, and all passed. No full `make signoff` has run since release-2.
+runs, and staghorn24 (below). At commit 4a865d4, run late-abandon ran the
+sign-off command's lock, design, bench, coverage, mutants and gate-level
+simulation checks on release-2's build of both revisions, and all passed.
+staghorn24 turned the column gap and the layout check's estimate into
+settings and gave each revision's simulations a work folder of its own.
+At commit a52375a, run rebuild-1.1 ran `make signoff-released` from a clean
+checkout, beside staghorn24's first pass, and exited 0 after 3 h 59 min.
+Its databases repeated release-2's byte for byte through the base revision
+1.1's DEF and netlist. The ECO revision's rerouting came out with two more
+antenna diodes (54,478 cells). Both sign-off runs passed, and their check
+`record` found every figure within its tolerance of release-2's recorded
+one (staghorn 1.1 equal in every digit):
+
+    SIGNOFF PASS staghorn: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS staghorn_eco: 32 passed; not applicable: levels, faults
 
 Release 1.0 is commit b6b006f, built by run release-1 (run record
 11-release). It is the start of both ECOs and carries the fault of review
@@ -89,6 +104,14 @@ Closed:
   balanced again by `flow/scan_balance.tcl`.
 - Hand-off views of both revisions (`make views`), and the pin-order files
   for both neighbours in `pins/`, which sign-off compares with every build.
+- staghorn24 up to its RTL freeze: its sources, settings and sign-off
+  configuration; the locked bench at 10 multipliers (all twelve runs pass,
+  4,575,552 cycles scaled against 4.8 M); both abandon cases fail without
+  the fix of review row C6 and pass with it (review row D3,
+  `make staghorn24-abandon`, in CI); the first placement against release
+  1.1's band and channels (review row D1); the first full pass to GDS with
+  every sign-off check and the project's scripts; the outline derived at
+  freeze (plan, staghorn24; review rows D1 to D5).
 
 Open:
 - Release 1.0 (commit b6b006f) and any build of the frozen sources in
@@ -136,7 +159,73 @@ Open:
 - The placed count, 54,497 in release-2 (base revision 1.1), is far above
   the specification's estimate of 31,000 (see the table). The plan
   corrects the estimate from the first synthesis to 50,500, and the locked
-  ceiling of 62,000 holds.
+  ceiling of 62,000 holds. staghorn24 places 59,535 cells (run s24-pass-1)
+  against its own estimate of 60,200 and the same ceiling.
+- staghorn24 is not signed off. Its sign-off check `rtl` fails in run
+  s24-pass-1: 238 of 8,430 registers and 16 macro inputs are reported
+  different from the RTL, with 156 registers on each side that have no
+  partner by name (merged and flattened registers such as the output FIFO's
+  top Gray bits and `u_matcher.block_row`). The final netlist equals the
+  synthesized one and every bench run passes on both netlists; the cause
+  is not found. `record` fails until the grade's release run records its
+  figures. Both stand in `signoff/pending`.
+- The ECO stage does not repeat byte for byte: in run rebuild-1.1 the base
+  revision 1.1's database differed from release-2's in its bytes though
+  not in its DEF, and the ECO revision built on it got two more antenna
+  diodes (setup +0.284 ns and hold +0.060 ns against +0.284 and +0.059).
+  The cause is not traced.
+- staghorn24's next pass on the derived outline, its closure, its ECO
+  revision (staghorn24_eco), its views and pin-order files and its release
+  have not been run. `make signoff` as one command, with both lines side by
+  side, has not run either: its two targets ran side by side from separate
+  clean checkouts (runs rebuild-1.1 and s24-pass-1).
+- The unpacker's contrast-FIFO ready path (above) is kept in staghorn24 as
+  released (review row D3).
+
+## staghorn24, in development
+
+staghorn24 is the grade that the specification plans: release 1.1's base
+revision at 10 multipliers, 2 cycles a pixel, a 1024 x 1024 frame pair in
+at most 4.8 M cycles (24 frames/s), on an outline of its own. Its sources
+are release 1.1's base sources with the patches in `staghorn24/`, applied
+by make to a copy, and its flow is the released flow with the settings in
+`flow/staghorn24.mk` (plan, staghorn24). The released line builds as it
+did: at commit a52375a, run rebuild-1.1 repeated release-2's released-line
+build from a clean checkout, and both 1.1 revisions signed off again with
+release-2's recorded figures (see Status and run record
+14-staghorn24-first-pass).
+
+Stage: first full pass to GDS with a sign-off run of every check (run
+s24-pass-1, commit 26b4055, run record 14-staghorn24-first-pass). The RTL
+is frozen at that commit, and the outline for the next pass, derived from
+the pass's routed cells at 52% and 1.5:1, is 2,762 x 1,841 um (5.085 mm2),
+which `flow/staghorn24.mk` now carries. staghorn24 is not signed off: the
+sign-off command gave
+
+    SIGNOFF FAIL staghorn24 (not signed off): 27 passed; failed: rtl, crossings, record
+
+`crossings` failed on a name in the configuration and passes since it was
+corrected; `rtl` and `record` stand in `signoff/pending` (see Open). The
+project's scripts all passed on the pass: routed floorplan and scan check,
+layout check, routed macro clock advance, scan shift simulation and
+four-state simulation.
+
+![staghorn24 routed layout, run s24-pass-1](doc/images/staghorn24_layout.png)
+
+| target | specification | staghorn24, s24-pass-1 |
+|---|---|---|
+| throughput | 4.8 M cycles a 1024 x 1024 pair, 10 multipliers | 142,986 cycles for 256 x 128, 4,575,552 scaled (run s24-bench) |
+| 64-wide frame | its share of the same limit | 71,627 of 75,000 cycles (64 x 256) |
+| placed timing | within 5% of the period (0.435 ns) | setup +0.004 ns, slow corner, after placement |
+| clk_core setup, hold | 115 MHz at 1.08 V, 125 C; hold at every corner | +0.305 ns (slow), +0.056 ns (fast), sign-off |
+| slew, capacitance, fanout, DRC, LVS, IR drop | as for release 1.1 | all pass; IR drop 0.83 mV (0.07%) |
+| outline | 1.5:1, short edges west and east | 2,790 x 1,860 um for this pass; 2,762 x 1,841 um derived at freeze |
+| utilization | 52% routed | 51.1% |
+| placed cells | estimate 60,200, ceiling 62,000 | 59,535 |
+| global-route overflow | none in any macro channel | 0 (layout check) |
+| power | | 54.57 mW on the workload |
+| mutants, coverage | as for release 1.1 | 29 of 30 and 20 of 20; lines 98.57%, branches 97.85% |
+| sign-off | SIGNOFF PASS | FAIL: rtl, crossings (since corrected), record |
 
 ## Targets and results
 
@@ -187,13 +276,14 @@ figures (release-1) are in run record 11-release.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `staghorn_pkg` holds `MULTIPLIERS` |
 | `eco/` | patches of the RTL and the bench for each ECO (`fix`, `edge`), their changed registers, and the revisions' design files |
+| `staghorn24/` | staghorn24's patches on release 1.1's base sources and its design file |
 | `model/` | bit-exact reference model (Python) and its unit tests |
 | `tb/`, `tests/` | self-checking testbench; cases generated by `tests/gen_cases.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `scripts/` | the project's own checks, simulations and pictures |
 | `pins/` | pin order for the neighbours, generated by `scripts/pin_order.tcl` |
-| `signoff/` | sign-off configurations of both revisions and the specification's locked limits |
+| `signoff/` | sign-off configurations of both revisions and of staghorn24, and the specification's locked limits |
 
 ## Tools
 
@@ -211,11 +301,15 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's unit tests, `signoff run signoff/staghorn.toml --only
 lock,design,bench,coverage,mutants` on the base revision's patched sources,
-the ECO revision's bench, both abandon cases at 10 multipliers
-(`scripts/bench_multipliers.sh`), the flow through placement with the
-floorplan, scan and select-register checks and the macro clock advance, and
-`signoff run --early` on the placed database.
-It takes about 10 minutes on 15 cores.
+the ECO revision's bench, and the flow through placement with the
+floorplan, scan and select-register checks, the macro clock advance and
+`signoff run --early` on the placed database. Then the same for staghorn24:
+both abandon cases with and without the fix of review row C6
+(`make staghorn24-abandon`), `signoff run signoff/staghorn24.toml --only
+lock,design,bench,coverage,mutants`, and its flow through placement with the
+same checks and `signoff run --early`. From a clean clone with an empty
+HOME it took 22 minutes on 15 cores that two flow runs were also using
+(commit dbc2962); the released line's part took about 11 of them.
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
@@ -224,9 +318,17 @@ It takes about 10 minutes on 15 cores.
     make views pins     LEF, Liberty, netlist, SPEF and SDC, and the pin order
     make eco-fix        the base revision 1.1 from release 1.0's final database
     make eco            the ECO revision 1.1 from the base revision 1.1's
-    make signoff        all of the above from a clean checkout, then for each
+    make signoff-released
+                        all of the above from a clean checkout, then for each
                         1.1 revision its views, the sign-off command and the
                         project's scripts; it fails if any of them fails
                         (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make staghorn24-TARGET
+                        any target above in staghorn24's build, for example
+                        staghorn24-place
+    make signoff-staghorn24
+                        staghorn24 from synthesis to GDS, then its views, the
+                        sign-off command and the project's scripts
+    make signoff        signoff-released and signoff-staghorn24 side by side
 
 Build products go to `build/`, which may be a link to a larger disk.
