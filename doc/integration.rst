@@ -37,6 +37,13 @@ revision by the edge behaviour its image processing wants and can swap one
 for the other without touching its floorplan or routing. The figures on this
 page come from run pass-6 of the base revision.
 
+staghorn24, the 24 frames/s grade at 10 multipliers, is in development in
+``build/staghorn24`` and is not yet for integration. It keeps the ports,
+clocks, port budgets and pin order of every edge, but its outline is larger
+(2,762 x 1,841 um from its RTL freeze, against 2,729 x 1,819 um), so pin
+positions, the keep-out and the supply straps move with it. Its views and
+pin-order files will come with its release.
+
 Views
 -----
 
@@ -45,7 +52,7 @@ the start of both ECOs. ``make eco-fix`` and ``make eco`` build the base and
 ECO revisions of release 1.1 from it in ``build/fix`` and ``build/eco``, and
 ``make views pins FLOW_DIR=build/fix -o build/fix/6_final.odb`` (or
 ``build/eco``) writes a revision's hand-off set under the same names there.
-``make signoff`` does all of it for both revisions.
+``make signoff-released`` does all of it for both revisions.
 
 .. list-table::
    :header-rows: 1
