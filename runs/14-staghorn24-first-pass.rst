@@ -112,6 +112,25 @@ revisions keep:
      - 160 / 184
      - 0 / 0
 
+``scripts/route_map.py`` draws the same global routes, one pixel pair a
+gcell, from the map file that ``scripts/band_report.tcl`` writes with
+``BAND_MAP`` set: usage over Metal2 to Metal5 from white through yellow to
+red at 100%, overflow in magenta (none here), macros and the keep-out in
+grey. The vertical lines are the TopMetal1 straps' via stacks.
+
+.. image:: ../doc/images/release11_route_map.png
+   :alt: global-route usage of release 1.1's placement
+
+Release 1.1's placement (release-2's ``build/flow/4_place.odb``).
+
+.. image:: ../doc/images/staghorn24_route_map.png
+   :alt: global-route usage of s24-pass-1's placement
+
+staghorn24's placement (s24-pass-1). The band around the keep-out carries
+the larger warp at about the same usage, and the hot spots sit where the
+class 2 and 3 result buses leave the channels for the column gap, as in
+release 1.1.
+
 The band takes 5,000 more cells, mostly the warp's extra multipliers, and
 its density rises by 2.4 points, while its routing usage stays at 52.8%.
 The wider column gap takes 2,500 more cells than release 1.1's narrow one,

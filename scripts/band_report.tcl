@@ -112,10 +112,19 @@ dict for {name region} $regions {
   set full($name) 0
   set over($name) 0
 }
+# Every gcell's usage and capacity on each layer go to a map file when one is asked for.
+set map [expr {[info exists ::env(BAND_MAP)] ? [open $::env(BAND_MAP) w] : ""}]
 for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
   set x [expr {([um [lindex $grid_x $i]] + [um [lindex $grid_x [expr {$i + 1}]]]) / 2.0}]
   for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
     set y [expr {([um [lindex $grid_y $j]] + [um [lindex $grid_y [expr {$j + 1}]]]) / 2.0}]
+    if {$map ne ""} {
+      set line [format "%d %d %.2f %.2f" $i $j $x $y]
+      foreach layer $layers {
+        append line [format " %.0f %.0f" [$grid getUsage $layer $i $j] [$grid getCapacity $layer $i $j]]
+      }
+      puts $map $line
+    }
     dict for {name region} $regions {
       if {![inside $x $y $region]} continue
       incr cells($name)
@@ -139,6 +148,13 @@ for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
       incr over($name) $overflow
     }
   }
+}
+
+if {$map ne ""} {
+  foreach obstacle $obstacles {
+    puts $map "box [join $obstacle { }]"
+  }
+  close $map
 }
 
 # REPORT
