@@ -267,11 +267,17 @@ and ``die_aspect`` (1.500) passed.
   synthesis merges or flattens: the Gray bits above, ``u_matcher.block_row``
   (2 x 128 in the netlist, 16 x 16 on the check's RTL side, so that
   ``block_row[1][0]`` names different bits on the two sides), and some
-  registers of the shift field and the warp's vertical pass. Release 1.1's
-  netlists, from the same flow, agreed by name and passed. The final
-  netlist equals the synthesized one (``equiv`` passed all six items), and
-  every bench run passed on both netlists. The cause is not found, and the
-  check stays in ``signoff/pending``.
+  registers of the shift field and the warp's vertical pass. Two later
+  runs of the check alone on the same files agreed with each other but
+  not with the full run: 337 of 8,589 registers differ, no macro input,
+  and 44 netlist registers have no partner (``u_matcher.block_row[0][16]``
+  to ``[31]``, 27 ``u_warp.vertical_table`` registers, one shift-field
+  state bit). Release 1.1's netlists name these registers in the same way
+  and passed, so the difference lies in how the check pairs them with its
+  reading of the RTL at 10 multipliers. The final netlist equals the
+  synthesized one (``equiv`` passed all six items), and every bench run
+  passed on both netlists. The cause is not found, and the check stays in
+  ``signoff/pending``.
 - ``record``: ``runs/signoff.csv`` has no row for staghorn24. Its figures
   will be recorded by this grade's release run.
 

@@ -165,9 +165,11 @@ Open:
   s24-pass-1: 238 of 8,430 registers and 16 macro inputs are reported
   different from the RTL, with 156 registers on each side that have no
   partner by name (merged and flattened registers such as the output FIFO's
-  top Gray bits and `u_matcher.block_row`). The final netlist equals the
-  synthesized one and every bench run passes on both netlists; the cause
-  is not found. `record` fails until the grade's release run records its
+  top Gray bits and `u_matcher.block_row`). Two later runs of the check
+  alone on the same files gave 337 of 8,589 registers, with 44 netlist
+  registers unpartnered. Release 1.1's netlists name those registers in
+  the same way and pass. The final netlist equals the synthesized one and
+  every bench run passes on both netlists; the cause is not found. `record` fails until the grade's release run records its
   figures. Both stand in `signoff/pending`.
 - The ECO stage does not repeat byte for byte: in run rebuild-1.1 the base
   revision 1.1's database differed from release-2's in its bytes though
