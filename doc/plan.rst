@@ -550,12 +550,17 @@ RTL freeze of staghorn24
 
 staghorn24's RTL is frozen at commit 26b4055, the commit of its first full
 pass (run s24-pass-1): ``rtl/`` with the fix in ``eco/fix`` and
-``staghorn24/multipliers.patch``. The pass called for no RTL change. Its
+``staghorn24/multipliers.patch``. Its timing called for no RTL change. The
 placed timing met the period, the vertical accumulate stayed clear of the
 pair-sum stage (review row D4), and the routed repair closed the one long
 path of the routed database, from the warp's tap-row group to the row-bank
 select (-0.485 ns before repair, +0.105 ns after it). From here an RTL
-change needs a reason from a report, a review row or a failing run.
+change needs a reason from a report, a review row or a failing run. The
+pass's failing ``rtl`` check is such a reason: it does not pair the
+matcher's unpacked register arrays with the netlist's registers, and
+declaring them packed is the change to try (run record
+14-staghorn24-first-pass). It keeps the logic and the area, so the outline
+below stands.
 
 The outline is derived as for release 1.0, from the routed cell area of
 that pass at 52% and 1.5:1, with the core 20 um inside the die:

@@ -278,6 +278,19 @@ and ``die_aspect`` (1.500) passed.
   synthesized one (``equiv`` passed all six items), and every bench run
   passed on both netlists. The cause is not found, and the check stays in
   ``signoff/pending``.
+
+  One lead was tried in two scratch builds at commit aafb0e4, not
+  committed: the check alone against each build's floorplan database
+  (scan flops in, before placement). With the sources as they are, 518
+  registers on each side had no partner, most of them the matcher's
+  unpacked register arrays (``window_row``, 240 on each side, and
+  ``block_row``, 224). With ``block_row`` declared packed
+  (``logic [15:0][15:0]``) its registers all paired and 294 were left,
+  ``window_row`` among them. The arrays' unpacked declarations are
+  therefore one cause; the rest (``u_warp.vertical_table``,
+  ``u_shift_field.point_word``, ``u_warp.issue_row`` and
+  ``u_shift_field.row``) is not explained yet. The RTL change that this
+  calls for is left to the next pass, with this run as its reason.
 - ``record``: ``runs/signoff.csv`` has no row for staghorn24. Its figures
   will be recorded by this grade's release run.
 
