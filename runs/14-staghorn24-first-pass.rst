@@ -316,7 +316,9 @@ the column gap (``COLUMN_GAP``, 46 um for the released line) in the
 floorplan, the placed-count estimate (``PLACED_ESTIMATE``, 50,500) and a
 channel width of up to 200 um in the layout check, which also holds the
 count to the 62,000 ceiling, and a work folder for each revision in the
-two simulations. At commit a52375a, ``make signoff-released`` ran from a
+two simulations. The layout check's two count lines were seen to fail
+on s24-pass-1's layout with the released estimate (50,500) and, in a
+scratch copy, with the ceiling lowered to 59,000. At commit a52375a, ``make signoff-released`` ran from a
 clean checkout, beside s24-pass-1, at 4 threads (8 for detailed routing
 and repair). Its synthesis netlist, its floorplan, placement, routed and
 final databases of release 1.0's base, and the base revision 1.1's DEF and

@@ -1,6 +1,3 @@
-# Placement density and global-route usage of the middle band, the column gap and the channels of
-# a placed database, for comparing one floorplan with another. The database is routed globally
-# with the flow's layer adjustments and is not written back.
 set odb $::env(BAND_ODB)
 read_db $odb
 set block [ord::get_db_block]
@@ -92,6 +89,7 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL ROUTE
+# With the flow's layer adjustments; the database is not written back.
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

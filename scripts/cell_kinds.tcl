@@ -1,5 +1,3 @@
-# Placed cells of a database by kind, for comparing a layout with the size estimate. Fill, decap
-# and tap cells are left out, as in the layout check.
 read_db $::env(KINDS_ODB)
 set block [ord::get_db_block]
 
@@ -27,6 +25,8 @@ proc kind {inst} {
   return logic
 }
 
+# CELLS BY KIND
+# Fill, decap and tap cells are left out, as in the layout check.
 set counts [dict create logic 0 ties 0 hold 0 tree 0 repair 0 antenna 0]
 set areas [dict create logic 0.0 ties 0.0 hold 0.0 tree 0.0 repair 0.0 antenna 0.0]
 foreach inst [$block getInsts] {

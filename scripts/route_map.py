@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Draws the global-route usage map that scripts/band_report.tcl writes (BAND_MAP) as a PNG."""
 import struct
 import sys
 import zlib
