@@ -48,8 +48,9 @@ off. The sign-off command gave
 and the project's scripts passed on both revisions: the routed floorplan
 check (the ECO revision's chains at 1,030 and 1,031 flops), the layout
 check, the routed macro clock advance, the scan shift simulation and the
-four-state simulation. `make signoff` exited 0 after 3 h 04 min at 4
-threads (8 for detailed routing and sign-off). In the same checkout, with
+four-state simulation. `make signoff` (since named `make
+signoff-released`) exited 0 after 3 h 04 min at 4 threads (8 for detailed
+routing and sign-off). In the same checkout, with
 the recorded figures committed, `signoff run --release` then passed for
 both configurations:
 
