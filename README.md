@@ -311,8 +311,9 @@ both abandon cases with and without the fix of review row C6
 (`make staghorn24-abandon`), `signoff run signoff/staghorn24.toml --only
 lock,design,bench,coverage,mutants`, and its flow through placement with the
 same checks and `signoff run --early`. From a clean clone with an empty
-HOME it took 22 minutes on 15 cores that two flow runs were also using
-(commit dbc2962); the released line's part took about 11 of them.
+HOME it took 18 min 38 s on 15 cores (commit aafb0e4), and 22 minutes
+while two flow runs shared the machine (commit dbc2962); the released
+line's part is about half.
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
