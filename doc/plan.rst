@@ -556,11 +556,12 @@ pair-sum stage (review row D4), and the routed repair closed the one long
 path of the routed database, from the warp's tap-row group to the row-bank
 select (-0.485 ns before repair, +0.105 ns after it). From here an RTL
 change needs a reason from a report, a review row or a failing run. The
-pass's failing ``rtl`` check is such a reason: it does not pair the
-matcher's unpacked register arrays with the netlist's registers, and
-declaring them packed is the change to try (run record
-14-staghorn24-first-pass). It keeps the logic and the area, so the outline
-below stands.
+pass's failing ``rtl`` check is such a reason. It does not pair the
+matcher's unpacked register arrays, and some shift-field and warp
+registers, with the netlist's registers. Declaring the arrays packed
+paired them in a scratch build but left the rest (run record
+14-staghorn24-first-pass). A change of that kind keeps the logic and the
+area, so the outline below stands.
 
 The outline is derived as for release 1.0, from the routed cell area of
 that pass at 52% and 1.5:1, with the core 20 um inside the die:

@@ -286,11 +286,14 @@ and ``die_aspect`` (1.500) passed.
   unpacked register arrays (``window_row``, 240 on each side, and
   ``block_row``, 224). With ``block_row`` declared packed
   (``logic [15:0][15:0]``) its registers all paired and 294 were left,
-  ``window_row`` among them. The arrays' unpacked declarations are
-  therefore one cause; the rest (``u_warp.vertical_table``,
-  ``u_shift_field.point_word``, ``u_warp.issue_row`` and
-  ``u_shift_field.row``) is not explained yet. The RTL change that this
-  calls for is left to the next pass, with this run as its reason.
+  ``window_row`` among them. With ``window_row`` packed as well, 54 were
+  left on each side: shift-field state registers (``consumer_state``,
+  ``producer_pair``, ``final_pair``, ``last_row``, ``point_word``), the
+  warp's ``vertical_table`` and the pair ``u_warp.issue_row`` and
+  ``u_shift_field.row``; the check then reported 8,107 registers
+  different. The arrays' unpacked declarations are therefore one cause
+  but not the only one, and the rest is not explained yet. The next pass
+  takes this up, with this run as its reason.
 - ``record``: ``runs/signoff.csv`` has no row for staghorn24. Its figures
   will be recorded by this grade's release run.
 
