@@ -432,10 +432,11 @@ review row C6 included.
 The released line stays buildable as it was. ``rtl/`` keeps release 1.0's
 sources, and staghorn24's sources are a copy that make patches in
 ``build/staghorn24/src``: the fix in ``eco/fix``, then the patches in
-``staghorn24/``. So far there is one, which sets ``MULTIPLIERS`` to 10. Each
-later one needs a reason from a report, a review row or a failing run. The
-flow runs the released stages with staghorn24's settings in
-``flow/staghorn24.mk`` (outline, column gap, the layout check's estimate),
+``staghorn24/``. The first sets ``MULTIPLIERS`` to 10. Each later one needs
+a reason from a report, a review row or a failing run, and is listed under
+"Changes after the RTL freeze" below. The flow runs the released stages
+with staghorn24's settings in ``flow/staghorn24.mk`` (outline, column gap,
+synthesis and placement settings, the layout check's estimate),
 and ``signoff/staghorn24.toml`` includes the locked
 ``signoff/staghorn24.limits.toml``. The unpacker is kept as released, and
 the weakness of its contrast-FIFO ready path stays listed (review row D3).
@@ -583,3 +584,59 @@ that pass at 52% and 1.5:1, with the core 20 um inside the die:
 The first pass ran on the planned 2,790 x 1,860 um, where the same cells
 fill 51.1% of the core. The next pass uses the derived outline, with the
 column gap of 106 um, and the die's area then joins the locked limits.
+
+Changes after the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check of the first pass compares the final netlist with the RTL
+register by register, and it left registers of both sides without a
+partner, so that the registers that read them could not be compared. Each
+change below removes one group of unpaired registers. None changes a
+cycle, an output or the area, and the bench runs unchanged on the patched
+sources. The ``rtl`` check was run alone after each step on a placed
+database with the scan chains stitched (run record
+15-staghorn24-closure).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unpaired registers
+     - what synthesis did
+     - change
+   * - the matcher's ``block_row`` and ``window_row``, 112 and more on each side
+     - flattened the unpacked arrays under other bit names than the check's
+       reading of the RTL
+     - ``staghorn24/packed_arrays.patch`` declares both arrays packed
+   * - 27 netlist registers ``u_warp.vertical_table``
+     - merged the phase-table address register into the table's read port and
+       registered the table's output instead (memory_dff)
+     - synthesis option ``-nordff`` for this grade
+   * - shift-field registers ``point_word[11]`` to ``[14]`` and the other sign
+       bits, and 16 inputs of the shift-field macro
+     - merged the sign-extension copies, which have no reset, into one flop per
+       field
+     - ``staghorn24/point_fields.patch`` registers the four 12-bit fields and
+       extends their signs in wiring
+   * - ``final_pair`` and ``last_row[9:5]``, and through them ``row``,
+       ``consumer_state``, ``producer_pair`` and ``u_warp.issue_row``
+     - merged them with ``last_block[4:1]`` and ``vertical_limit[9:5]``, which
+       hold the same bits
+     - ``staghorn24/frame_limits.patch`` takes them as bit fields of those
+       registers
+
+This grade's synthesis also splits every flop to one bit and names it
+after the wire that it drives before mapping
+(``flow/synth_register_names.tcl``), as the check's documentation advises
+for quicker proofs and clearer failures. With the four changes above the
+check passed with and without that setting. Three merges stay in the
+netlist, the top Gray bits of the output FIFO's pointers and the sign bit
+of ``vertical_terms``, and the check pairs them unaided. A fifth patch,
+which kept the shift field's consumer state machine in its declared
+encoding, was tried and dropped, since the check passed without it.
+
+Placement is timing-driven in this grade. In the first passes the
+handshake from the warp's issue logic back into the shift field's consumer
+crossed the band on a weak driver, about 500 um of wire, and was the worst
+placed path (-0.125 ns on the derived outline, run s24-outline). With
+timing weights the same placement stage ends at +0.376 ns, and that path
+at +1.090 ns.

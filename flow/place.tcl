@@ -38,8 +38,14 @@ dict for {master cells} $screened {
 }
 
 # GLOBAL PLACEMENT
-# Timing-driven placement is left off because the scan chains are stitched from its result.
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# The released line places without timing weights, as released. staghorn24 adds them, because
+# its handshake from the warp back into the shift field crosses the band and was left on a weak
+# driver 500 um long.
+set placement_options [list -density $::env(PLACE_DENSITY) -routability_driven]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+  lappend placement_options -timing_driven
+}
+global_placement {*}$placement_options
 source flow/merge_ties.tcl
 
 # CHANNEL REGISTERS

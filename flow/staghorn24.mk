@@ -14,6 +14,7 @@ staghorn24_CONGESTION = $(staghorn24_DIR)/reports/congestion.rpt
 
 STAGHORN24 = $(MAKE) FLOW_DIR=$(staghorn24_DIR) \
   VERILOG_FILES="$(patsubst rtl/%,$(abspath $(staghorn24_SRC))/rtl/%,$(sort $(wildcard rtl/*.sv)))" \
+  SYNTH_SCRIPT=$(CURDIR)/flow/synth_register_names.tcl SYNTH_ARGS=-nordff PLACE_TIMING_DRIVEN=1 \
   DIE_WIDTH=2762 DIE_HEIGHT=1841 COLUMN_GAP=106 PLACED_ESTIMATE=60200 ROUTE_THREADS=7 EARLY_CONFIG=$(staghorn24_CONFIG)
 
 # PATCHED SOURCES
@@ -54,8 +55,9 @@ staghorn24-abandon: $(staghorn24_SRC)/patched $(staghorn24_UNFIXED)/patched
 	done; \
 	exit $$status
 
-# The outline and the column gap are settings on make's command line, so the floorplan is
-# rebuilt when this file changes.
+# The outline, the column gap and the synthesis settings are on make's command line, so
+# synthesis and the floorplan are rebuilt when this file changes.
+$(staghorn24_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base/1_synth.odb: flow/staghorn24.mk flow/synth_register_names.tcl
 $(staghorn24_DIR)/2_floorplan.odb: flow/staghorn24.mk
 
 # STAGES AND CHECKS

@@ -81,7 +81,11 @@ figure = "bench_multipliers"
 min = 10
 
 # OUTLINE
-# A 1.5:1 rectangle with its short edges west and east. The area joins at this grade's RTL freeze.
+# 2,762 x 1,841 um, fixed at this grade's RTL freeze: a 1.5:1 rectangle with its short edges west and east.
+[[goal]]
+figure = "die_area_um2"
+max = 5084842
+
 [[goal]]
 figure = "die_aspect"                  # width over height, long edges north and south
 value = "die_width_um / die_height_um"
