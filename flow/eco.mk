@@ -25,7 +25,7 @@ eco_START_ODB = $(fix_DIR)/6_final.odb
 
 define ECO_RULES
 $(1)_SRC = $$($(1)_DIR)/src
-$(1)_PATCHES = $$(foreach set,$$($(1)_SOURCES),$$(sort $$(wildcard eco/$$(set)/*.patch)))
+$(1)_PATCHES ?= $$(foreach set,$$($(1)_SOURCES),$$(sort $$(wildcard eco/$$(set)/*.patch)))
 $(1)_REGISTERS = $$(foreach set,$$($(1)_SETS),eco/$$(set)/registers.txt)
 $(1)_SYNTH_DIR = $$($(1)_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
@@ -68,7 +68,8 @@ $$($(1)_DIR)/eco_area.png: $$($(1)_DIR)/6_final.gds scripts/eco_picture.py
 	klayout -zz -rd gds_file=$$< -rd boxes_file=$$($(1)_DIR)/reports/eco_cells.txt -rd png_file=$$@ -r scripts/eco_picture.py
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call ECO_RULES,$(revision))))
+# Revisions of the derived grades, such as staghorn24_eco, take the same rules.
+$(foreach revision,$(REVISIONS) $(DERIVED_REVISIONS),$(eval $(call ECO_RULES,$(revision))))
 
 eco-fix: $(fix_DIR)/6_final.gds
 eco: $(eco_DIR)/6_final.gds

@@ -1,4 +1,4 @@
-.PHONY: staghorn24-src staghorn24-abandon staghorn24-ci signoff-staghorn24
+.PHONY: staghorn24-src staghorn24-abandon staghorn24-ci signoff-staghorn24 signoff-derived
 
 # THE 24 FRAMES/S GRADE
 # staghorn24 is release 1.1's base revision at MULTIPLIERS = 10 with its own RTL changes, on an
@@ -66,15 +66,45 @@ staghorn24-%: $(staghorn24_SRC)/patched
 	$(STAGHORN24) $*
 
 # CONTINUOUS INTEGRATION
-# The bench, coverage and mutants at 10 multipliers, then the flow through placement with the
-# floorplan and scan checks and sign-off's early run on the placed database.
+# The bench, coverage and mutants at 10 multipliers, the bench of the edge-replicating revision,
+# then the flow through placement with the floorplan and scan checks and sign-off's early run on
+# the placed database.
 staghorn24-ci: $(staghorn24_SRC)/patched
 	$(RUN) signoff run $(staghorn24_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_staghorn24 -j 8 2>&1 \
 	  | tee build/signoff_ci_staghorn24.log
+	$(MAKE) $(staghorn24_eco_DIR)/src/patched
+	$(RUN) signoff run $(staghorn24_eco_CONFIG) --only lock,design,bench --out build/signoff/ci_staghorn24_eco -j 8 2>&1 \
+	  | tee build/signoff_ci_staghorn24_eco.log
 	$(STAGHORN24) ci-flow
 
+# EDGE-REPLICATING REVISION
+# staghorn24_eco is the released edge ECO on staghorn24's final database. Its sources are
+# staghorn24's with eco/edge on top, synthesized with staghorn24's settings, so that the ECO finds
+# the base's register names. Its targets are made inside staghorn24's make, which carries them.
+DERIVED_REVISIONS = staghorn24_eco
+staghorn24_eco_DIR = build/staghorn24_eco
+staghorn24_eco_PATCHES = $(staghorn24_PATCHES) $(sort $(wildcard eco/edge/*.patch))
+staghorn24_eco_SETS = edge
+staghorn24_eco_CONFIG = signoff/staghorn24_eco.toml
+staghorn24_eco_START = $(staghorn24_DIR)
+staghorn24_eco_START_ODB = $(abspath $(staghorn24_DIR)/6_final.odb)
+
 # SIGN-OFF
-# The layout, its sign-off run and the project's scripts, as for a revision of the released line.
+# staghorn24's layout is built first. Then both revisions get their views, sign-off run and the
+# project's scripts side by side, as the released revisions do.
+STAGHORN24_REVISIONS = staghorn24 staghorn24_eco
+
+signoff-derived: $(FLOW_DIR)/6_final.odb
+	status=0; jobs=""; \
+	for revision in $(STAGHORN24_REVISIONS); do \
+	  $(MAKE) signoff-revision REVISION=$$revision > $(LOG_DIR)/signoff_$$revision.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for revision in $(STAGHORN24_REVISIONS); do \
+	  echo "revision $$revision:"; grep -h '^FAILED\|^SIGNOFF' $(LOG_DIR)/signoff_$$revision.log; \
+	done; \
+	exit $$status
+
 signoff-staghorn24: $(staghorn24_SRC)/patched
 	$(STAGHORN24) check-floorplan
-	$(STAGHORN24) signoff-revision REVISION=staghorn24
+	$(STAGHORN24) signoff-derived
