@@ -638,5 +638,5 @@ Placement is timing-driven in this grade. In the first passes the
 handshake from the warp's issue logic back into the shift field's consumer
 crossed the band on a weak driver, about 500 um of wire, and was the worst
 placed path (-0.125 ns on the derived outline, run s24-outline). With
-timing weights the same placement stage ends at +0.376 ns, and that path
-at +1.090 ns.
+timing weights the placement stage of the final netlist ends at +0.116 ns,
+and that path at +1.103 ns (run s24-record).

@@ -369,3 +369,135 @@ and taps plus macros, over the core.
      -
      - 2,762 x 1,841
      - 14-staghorn24-first-pass
+   * - rtl-a
+     - 64a73be, uncommitted
+     - staghorn24 floorplan with packed arrays, -nordff, -nofsm and named flops; rtl check alone: 50 RTL and 22 netlist registers unpaired
+     -
+     -
+     -
+     -
+     -
+     - 45,110 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-e1
+     - 64a73be, uncommitted
+     - as rtl-a without -nofsm, consumer state kept in its encoding; rtl check alone: 50 and 22 unpaired
+     -
+     -
+     -
+     -
+     -
+     - 45,043 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-e2
+     - 64a73be, uncommitted
+     - rtl-e1 with the point fields; rtl check alone: 38 and 26 unpaired, macro inputs pass
+     -
+     -
+     -
+     -
+     -
+     - 45,235 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-e3
+     - 64a73be, uncommitted
+     - rtl-e2 with the frame limits; rtl check alone: 3 RTL registers unpaired (merges that the check pairs)
+     -
+     -
+     -
+     -
+     -
+     - 45,318 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-e4
+     - 64a73be, uncommitted
+     - rtl-e3 with the FIFO's top Gray bits from the binary counts (dropped); 1 RTL register unpaired
+     -
+     -
+     -
+     -
+     -
+     - 45,412 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-e5
+     - 64a73be, uncommitted
+     - rtl-e4 with a 27-bit vertical_terms (dropped); no register unpaired
+     -
+     -
+     -
+     -
+     -
+     - 44,885 logic
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24-base
+     - 64a73be, uncommitted
+     - rtl-a's netlist placed without timing weights
+     - -0.003 (placement)
+     - -0.003
+     - +0.064
+     -
+     -
+     -
+     - 49%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24-td
+     - 64a73be, uncommitted
+     - rtl-a's netlist placed timing-driven
+     - +0.451 (placement)
+     - 0.000
+     - +0.064
+     -
+     -
+     -
+     - 49%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24-closure-dev
+     - 64a73be, uncommitted
+     - rtl-e3's netlist, timing-driven, through detailed routing; rtl check alone on its placement (rtl-p3) passes
+     - +0.015 (global route)
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     -
+     - 52% routed
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-l1
+     - 64a73be, uncommitted
+     - rtl-p3 without the consumer-state patch, placed; rtl check alone passes
+     - +0.116 (placement)
+     - 0.000
+     - +0.066
+     -
+     -
+     - 45,090 logic
+     - 49%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - rtl-l2
+     - 64a73be, uncommitted
+     - rtl-l1 with the stock synthesis script, placed; rtl check alone passes
+     - +0.116 (placement)
+     - 0.000
+     - +0.066
+     -
+     -
+     - 45,090 logic
+     - 49%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure

@@ -47,10 +47,10 @@ reason = "each side of the output FIFO learns of the other domain's reset throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.read_binary[3]"]
 stages = 3
 gated_by = ["u_out_fifo.u_display_running.*", "u_out_fifo.u_core_running.*"]
-reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, and at 10 multipliers the merged flop keeps the Gray name"
+reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count; in this grade the write pointer's merged flop keeps the Gray name and the read pointer's the binary name"
 
 [[crossing]]
 scheme = "qualified"
@@ -62,3 +62,17 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 what = "unread_input"
 names = ["s_axis_tdata[62]"]
 reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no header or configuration field uses it"
+
+# PIN ORDER
+# staghorn24's own files: the released order of every edge, with positions on this grade's outline.
+[[rebuilt]]
+committed = "staghorn24/pins/west_frame_store.txt"
+built = "build/staghorn24/pins/west_frame_store.txt"
+
+[[rebuilt]]
+committed = "staghorn24/pins/east_display.txt"
+built = "build/staghorn24/pins/east_display.txt"
+
+[[rebuilt]]
+committed = "staghorn24/pins/south_chip.txt"
+built = "build/staghorn24/pins/south_chip.txt"

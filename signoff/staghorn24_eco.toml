@@ -47,10 +47,10 @@ reason = "each side of the output FIFO learns of the other domain's reset throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+from = ["u_out_fifo.write_gray", "u_out_fifo.read_gray", "u_out_fifo.read_binary[3]"]
 stages = 3
 gated_by = ["u_out_fifo.u_display_running.*", "u_out_fifo.u_core_running.*"]
-reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count, and at 10 multipliers the merged flop keeps the Gray name"
+reason = "Gray pointers of the output FIFO; three stages so that the reset indicator, two stages, always arrives first; cleared while the other side is in reset. Synthesis merges each pointer's top Gray bit with the equal top bit of its binary count; in this grade the write pointer's merged flop keeps the Gray name and the read pointer's the binary name"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,3 +77,17 @@ reason = "registers of the zero flags, constant 0 with edge replication and remo
 figure = "eco_cells_touched"            # standard cells added plus moved
 value = "cells_added + cells_moved"
 max = 200
+
+# PIN ORDER
+# staghorn24's own files: the released order of every edge, with positions on this grade's outline.
+[[rebuilt]]
+committed = "staghorn24/pins/west_frame_store.txt"
+built = "build/staghorn24_eco/pins/west_frame_store.txt"
+
+[[rebuilt]]
+committed = "staghorn24/pins/east_display.txt"
+built = "build/staghorn24_eco/pins/east_display.txt"
+
+[[rebuilt]]
+committed = "staghorn24/pins/south_chip.txt"
+built = "build/staghorn24_eco/pins/south_chip.txt"
