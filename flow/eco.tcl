@@ -178,8 +178,14 @@ proc scan_successors {net} {
       lappend found $iterm
     } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] ||
               [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
-      lappend old_cone $inst
-      set found [concat $found [scan_successors [[$inst findITerm X] getNet]]]
+      set next [[$inst findITerm X] getNet]
+      if {[llength [$next getBTerms]] > 0} {
+        # A chain that ends here keeps the buffer of its scan output port.
+        lappend found $iterm
+      } else {
+        lappend old_cone $inst
+        set found [concat $found [scan_successors $next]]
+      }
     }
   }
   return [concat $found [$net getBTerms]]
@@ -232,6 +238,7 @@ if {[llength $removed] > 0} {
 }
 
 # NEW CELLS AND DATA PINS
+set patch_loads [dict create]
 foreach line $patch {
   switch [lindex $line 0] {
     cell {
@@ -241,7 +248,9 @@ foreach line $patch {
     }
     connect {
       lassign $line - name pin net
-      [[dict get $inst_by_name $name] findITerm $pin] connect [patch_net $net]
+      set iterm [[dict get $inst_by_name $name] findITerm $pin]
+      $iterm connect [patch_net $net]
+      dict lappend patch_loads $net $iterm
     }
   }
 }
@@ -272,7 +281,10 @@ proc destroy_net {net} {
   odb::dbNet_destroy $net
 }
 
-set old_cone [lsort -unique $old_cone]
+# Sorted by name, not by handle: a handle holds an address, and that order would change from run
+# to run which freed object numbers the new cells take.
+set removed_cells {}
+set old_cone [lmap name [lsort -unique [lmap inst $old_cone {$inst getName}]] {$block findInst $name}]
 set swept 0
 set progress 1
 while {$progress} {
@@ -298,12 +310,40 @@ while {$progress} {
     foreach net $outputs {
       destroy_net $net
     }
+    lappend removed_cells [$inst getName]
     odb::dbInst_destroy $inst
     incr swept
     set progress 1
   }
   set old_cone $alive
 }
+
+# FANOUT
+# A base net that the patch also reads can pass the library's fanout limit of 8. Loads move behind
+# a buffer of their own, the patch's loads first, until the net is back within the limit.
+set fanout_buffers 0
+dict for {name iterms} $patch_loads {
+  set net [dict get $net_by_name $name]
+  set net_loads [loads $net]
+  if {[$net getSigType] ne "SIGNAL" || [llength $net_loads] <= 8} continue
+  set movable {}
+  foreach load [concat $iterms $net_loads] {
+    if {[string match *dbITerm* $load] && [$load getNet] eq $net && [lsearch -exact $movable $load] < 0} {
+      lappend movable $load
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${prefix}_fanout_$fanout_buffers]
+  set branch [odb::dbNet_create $block ${prefix}_fanout_net_$fanout_buffers]
+  foreach iterm [lrange $movable 0 [expr {[llength $net_loads] - 8}]] {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  lappend added $buffer
+  incr fanout_buffers
+}
+puts "fanout buffers: $fanout_buffers"
 
 # TIES
 # Where a removed register's output still has loads, a tie cell in the register's place holds it
@@ -464,6 +504,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   set_thread_count $::env(NUM_CORES)
 }
 check_antennas -report_file $report_dir/6_eco_antennas.rpt
+set file [open $report_dir/eco_removed.txt w]
+puts $file [join [lsort [concat $removed $removed_cells [lmap diode $loose_diodes {$diode getName}]]] \n]
+close $file
 foreach diode $loose_diodes {
   odb::dbInst_destroy $diode
 }
