@@ -236,3 +236,151 @@ added to the RTL.
 The global-route map showed no overflow in any run (the congestion report
 stayed empty). s24-closure-dev routed with 0 violations after detailed
 routing and 3 antenna nets before the routed repair.
+
+The runs of record
+------------------
+
+Run s24-record-1 (commit 42ebadb) was ``make signoff-staghorn24
+SIGNOFF_FLAGS=--record`` in a clean checkout with an empty build folder.
+It reached GDS in 1 h 13 min and its sign-off run gave::
+
+    FAIL  crossings    5 of 6 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_out_fifo.read_binary[3] (clk_disp) to u_out_fifo.u_read_pointer_sync.stage[11] (clk_core)
+    PASS  rtl          7 of 7 items passed, 2940 s
+    SIGNOFF FAIL staghorn24 (not signed off): 28 passed; failed: crossings
+
+The read pointer's merged top bit kept its binary name in this netlist,
+and the configuration named only the Gray pointers. It now names
+``u_out_fifo.read_binary[3]`` as well, and the check passed alone on the
+same database. ``rtl`` passed in the full run, with every register paired.
+Run s24-record (commit 96c154c) repeated the build from a new clean
+checkout with that entry, the pin-order files of this outline and
+``[[rebuilt]]`` entries that compare them. RECORD_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s24-pass-1 (2,790 x 1,860 um)
+     - s24-record (2,762 x 1,841 um)
+   * - setup, slow corner (sign-off)
+     - +0.305 ns
+     - +0.900 ns
+   * - hold, fast corner (sign-off)
+     - +0.056 ns
+     - +0.056 ns
+   * - placed cells
+     - 59,535
+     - 58,535
+   * - standard-cell area
+     - 1,104,957 um2
+     - 1,091,512 um2
+   * - utilization
+     - 51.1%
+     - 51.9%
+   * - power on the workload
+     - 54.57 mW
+     - 54.00 mW
+   * - static IR drop
+     - 0.83 mV
+     - 1.06 mV (0.09%)
+   * - wire length
+     -
+     - 3,667 mm
+   * - delay cells in front of macro inputs
+     - 608
+     - 806
+   * - smallest routed macro clock advance, slow corner
+     - 0.786 ns (bank_o0)
+     - 0.458 ns (bank_o2)
+
+Sign-off's worst setup path at the slow corner runs in the matcher,
+from ``u_lane0.difference[1]`` to ``u_lane0.sum[14]`` (+0.900 ns). Its
+worst hold path is a line-bank scan input at the fast corner, from
+``u_line_banks.write_data[326]`` to ``gen_bank[5].captured[5]``
+(+0.056 ns), the same kind of path as in release 1.1. The count of 58,535 placed cells lies 2.8% under the
+grade's estimate of 60,200 and under the ceiling of 62,000, so the
+estimate stands.
+
+Macro clock advance and macro-input hold cells
+----------------------------------------------
+
+Two of the project's scripts fail on both runs of record::
+
+    FAIL delay cells in front of macro inputs: 806 (planned at most 760), buffers there: 86
+    1 macro figures off target (advance below 0.5 ns at the slow corner or hold slack below 0)
+
+The tree stage clocks each macro 1.0 ns ahead of its address and capture
+registers on the placement estimate, by padding the macro's branch. It
+can delay a branch but not speed one up. The branch to the odd banks of
+classes 0 and 2, the farthest from the clock pins, arrives at 1.83 and
+1.98 ns at that stage, where the registers arrive at about 2.2 ns, so
+the tree builds only 0.39 and 0.23 ns of advance there. This was so in
+every staghorn24 run (s24-pass-1, s24-outline, s24-record). After routing
+and repair, s24-pass-1's registers at those banks arrived late enough to
+give 0.81 ns, while in s24-record they arrive 0.43 ns earlier, which
+leaves 0.458 ns at ``bank_o2`` and takes 806 delay cells for the macro
+inputs' hold. Hold is met at every macro input at both corners, so the
+cost is about 3,200 um2 of delay cells over the plan's count. A fix has
+to speed up the macro branch to the far banks or delay their registers'
+leaves. One reading was taken at the tree stage from s24-record's
+placement: with the branch's buffers 900 and 1,200 um apart instead of
+600, ``bank_o2``'s clock arrived at 1.910 and 2.114 ns against 1.982, so
+the spacing is not the cause, and the setting was not kept. Both failures
+stand in ``signoff/pending``.
+
+staghorn24_eco on the working build (runs s24eco-a to s24eco-d)
+---------------------------------------------------------------
+
+The edge ECO was run on a copy of s24-record-1's final database in the
+working build, by the released ECO stage with staghorn24's synthesis
+settings. Run s24eco-a, signed off with ``signoff run`` (stopped after the
+layout checks), failed three items that the released ECO never met:
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst _147205_/Y 9 (at most 8)
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+    fail placement: 56 changes: _156705_ (removed), _156831_ (removed), ...
+
+The patch reuses base nets where they already compute what the new
+logic needs, and one such net reached nine loads. Chain 0 of this build
+ends on a zero-flag register, which the ECO removes, and the chain closed
+over it through the buffer of ``scan_out[0]``, which was then swept as a
+dead gate. The configuration keeps the placement of every start cell,
+and the 55 gates and buffers of the zero flags' cones that the ECO sweeps
+count as removed. The ECO stage now moves loads behind a buffer of their
+own where the patch passes the fanout limit, keeps a scan output port's
+buffer when a chain ends on a removed register, and writes every cell
+that it removes to ``reports/eco_removed.txt``, from which the
+configuration's ``except`` names the removed cells. On the next run
+(s24eco-c) frozen, electrical, equiv, crossings, structure, slack and the
+other layout checks passed::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 79 changes
+    PASS  electrical   19 of 19 items passed
+
+with 59 cells added (20 ties and one fanout buffer among them), 79
+removed and none moved. ECO_LONG_CHECKS
+
+Repeatability of the ECO stage. Runs s24eco-a and s24eco-b ran the stage
+from the same start database, netlist and settings at 4 threads (7 in
+detailed routing). Their DEF, netlist, patch and constraints were equal,
+but the databases differed in 9.2 M bytes and the SPEF in 416 lines. A
+dump of both databases showed the same cells, wires and guides, with
+different object numbers for 17 ties, 35 fillers and one antenna diode,
+and the SPEF's name map followed those numbers. New objects take the
+numbers that removed ones freed, and the stage swept dead gates in the
+order of ``lsort -unique`` over their handles, which hold addresses and
+so change from run to run. The sweep now runs in name order. Runs
+s24eco-c and s24eco-d, with that change, gave byte-equal databases, DEF,
+netlists and patches; their SPEF files differ only in the ``*DATE`` line
+that the writer stamps. This is the likely cause of run rebuild-1.1's
+difference, where the base revision 1.1's database differed from
+release-2's in its bytes but not in its DEF, and the ECO revision built
+on it got two more antenna diodes: the routers read objects in number
+order. The released revisions are rebuilt with the changed stage in the
+next release run, which will show their figures again.
+
+The released revisions' 56 ps hold loss at the slow corner on a line-bank
+scan path (run record 12-release-1.1) needs their databases, which this
+session did not rebuild, and was not looked at.
