@@ -544,7 +544,12 @@ for example ``make staghorn24-place``. ``make signoff`` builds the released
 line and staghorn24 side by side as independent targets
 (``signoff-released``, ``signoff-staghorn24``), the released line on 4
 threads (8 in detailed routing and repair) and staghorn24 on 4 (7), so that
-the two never ask for more than 15 cores.
+the two never ask for more than 15 cores while they build. Once
+staghorn24's final database is built, ``signoff-staghorn24`` makes
+staghorn24_eco from it by the released ECO stage and signs off both
+revisions side by side. staghorn24 alone took 1 h 02 min to GDS and
+1 h 01 min more for its views, sign-off run and scripts (run
+s24-record-1), while other runs shared the machine.
 
 RTL freeze of staghorn24
 ~~~~~~~~~~~~~~~~~~~~~~~~

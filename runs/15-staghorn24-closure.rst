@@ -1,19 +1,19 @@
-staghorn24's closure on its frozen outline (runs rtl-a to rtl-l2, s24-closure-dev and s24-record)
-===================================================================================================
+staghorn24's closure and staghorn24_eco's working runs
+======================================================
 
 staghorn24's first full pass (run record 14-staghorn24-first-pass) failed
 sign-off on ``rtl``, ``crossings`` and ``record``. ``crossings`` was a name
 in the configuration and has passed since. This record covers the ``rtl``
-check, fixed at its cause, the placement of the frozen outline, and the
-run of record from an empty build folder.
+check, fixed at its cause, the placement of the frozen outline, the runs
+of record from an empty build folder, and the first runs of the edge ECO
+on staghorn24's final database.
 
 The ``rtl`` check
 -----------------
 
 The check compares the final netlist with the RTL register by register.
 Registers are paired by name. A register without a partner is free on its
-side, so every register whose next state reads it cannot be compared, and
-the random runs that stand in for undecided points then part at once. The
+side, so a register whose next state reads it cannot be proved equal. The
 first pass's full run reported::
 
     fail registers: 238 of 8430 registers' next states differ from the RTL
@@ -28,8 +28,9 @@ registers ``u_warp.vertical_table``, the shift field's
 ``last_row[9:5]`` and the sign bits of ``point_word``, and the output
 FIFO's top Gray and binary pointer bits. Paired by name but different:
 ``u_matcher.block_row[1][*]``, whose names the two sides give to
-different bits. Undecided: one bit of ``u_warp.vertical_terms``. Every
-other difference in the list reads one of these registers.
+different bits. Undecided: one bit of ``u_warp.vertical_terms``. The list
+names 222 more registers as unmatched, such as the shift field's blend
+and interpolation registers, whose next states read the unpaired ones.
 
 What synthesis did to each group was read from the netlist, from the
 synthesis log, and from the check's own reading of the RTL (its Yosys
@@ -242,7 +243,7 @@ The runs of record
 
 Run s24-record-1 (commit 42ebadb) was ``make signoff-staghorn24
 SIGNOFF_FLAGS=--record`` in a clean checkout with an empty build folder.
-It reached GDS in 1 h 13 min and its sign-off run gave::
+It reached GDS in 1 h 02 min, ran for 2 h 03 min in all, and its sign-off run gave::
 
     FAIL  crossings    5 of 6 items passed
             fail unlisted/func: 1 crossings with no [[crossing]] entry: u_out_fifo.read_binary[3] (clk_disp) to u_out_fifo.u_read_pointer_sync.stage[11] (clk_core)
@@ -255,7 +256,22 @@ and the configuration named only the Gray pointers. It now names
 same database. ``rtl`` passed in the full run, with every register paired.
 Run s24-record (commit 96c154c) repeated the build from a new clean
 checkout with that entry, the pin-order files of this outline and
-``[[rebuilt]]`` entries that compare them. RECORD_RESULT
+``[[rebuilt]]`` entries that compare them. Its final database was
+byte-equal to s24-record-1's, and the sign-off command gave::
+
+    PASS  crossings    6 of 6 items passed, 149 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 3010 s
+    PASS  gatesim      24 of 24 items passed, 2973 s
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS staghorn24: 30 passed; not applicable: frozen, levels, faults, record
+
+with the recorded figures, equal to s24-record-1's in every digit, written
+to ``runs/signoff.csv``. The routed floorplan and scan check, the scan
+shift simulation through all nine chains and the four-state simulation
+passed. The layout check and the routed macro clock advance failed as in
+s24-record-1 (below). The make also built staghorn24_eco by the ECO stage
+as committed then, which fails as run s24eco-a did (below).
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +376,12 @@ other layout checks passed::
     PASS  electrical   19 of 19 items passed
 
 with 59 cells added (20 ties and one fanout buffer among them), 79
-removed and none moved. ECO_LONG_CHECKS
+removed and none moved. A second run of the same configuration on it
+passed bench, coverage, mutants (29 of 30, 20 of 20 in control),
+gate-level simulation, ``rtl``, power (53.84 mW), IR drop, DRC and LVS.
+These were partial runs of a working build: its ``goals`` could not be
+judged across them, and its pin-order files were not written, so
+staghorn24_eco is not signed off until the release run.
 
 Repeatability of the ECO stage. Runs s24eco-a and s24eco-b ran the stage
 from the same start database, netlist and settings at 4 threads (7 in

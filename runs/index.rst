@@ -501,3 +501,99 @@ and taps plus macros, over the core.
      - 49%
      - 2,762 x 1,841
      - 15-staghorn24-closure
+   * - s24-record-1
+     - 42ebadb
+     - make signoff-staghorn24 SIGNOFF_FLAGS=--record from an empty build folder; SIGNOFF FAIL on crossings (a configuration name), rtl passes; layout check and routed macro clock advance fail
+     - +0.900 (sign-off)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 58,535
+     - 51.9%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24-record
+     - 96c154c
+     - the same from a new clean checkout with the crossing entry and staghorn24's pin-order files; SIGNOFF PASS (30 passed, rtl included); layout check and routed macro clock advance fail
+     - +0.900 (sign-off)
+     - 0.000
+     - +0.056 (sign-off)
+     - 0
+     - 0
+     - 58,535
+     - 51.9%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24eco-a
+     - bee97b4
+     - edge ECO on s24-record-1's final database; sign-off stopped after fanout, port buffer and frozen placement failed
+     - -0.007 (ECO stage)
+     - -0.007
+     - +0.032
+     -
+     -
+     -
+     - 52%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24eco-b
+     - bee97b4
+     - the ECO stage again from the same start: DEF and netlist equal to s24eco-a, database bytes and object numbers not
+     - -0.007 (ECO stage)
+     - -0.007
+     - +0.032
+     -
+     -
+     -
+     - 52%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24eco-c
+     - 74a0bd4
+     - the corrected ECO stage; every sign-off check passes in two partial runs (59 cells added, none moved)
+     - +0.084 (ECO stage)
+     - 0.000
+     - +0.032
+     -
+     - 0
+     -
+     - 52%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24eco-d
+     - 74a0bd4
+     - the corrected ECO stage again from the same start: database byte-equal to s24eco-c
+     - +0.084 (ECO stage)
+     - 0.000
+     - +0.032
+     -
+     -
+     -
+     - 52%
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24adv-900
+     - 74a0bd4, uncommitted
+     - tree stage from s24-record's placement with the macro branch's buffers 900 um apart: bank_o2's clock 1.910 ns (1.982 at 600); not kept
+     - +0.011 (tree)
+     - 0.000
+     - +0.030
+     -
+     -
+     -
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24adv-1200
+     - 74a0bd4, uncommitted
+     - the same at 1,200 um: bank_o2's clock 2.114 ns; not kept
+     - +0.011 (tree)
+     - 0.000
+     - +0.028
+     -
+     -
+     -
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
