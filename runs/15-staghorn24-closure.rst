@@ -235,7 +235,44 @@ added to the RTL.
      - -0.127
 
 The global-route map showed no overflow in any run (the congestion report
-stayed empty). s24-closure-dev routed with 0 violations after detailed
+stayed empty). ``scripts/band_report.tcl`` on s24-record's placement, read
+as in run record 14-staghorn24-first-pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - placement density, 1.1 / s24-pass-1 / s24-record
+     - global-route usage
+     - gcells at 90% or more
+     - overflow
+   * - middle band
+     - 19.5% / 21.9% / 22.8%
+     - 52.8% / 52.8% / 52.2%
+     - 36 / 97 / 67
+     - 0 / 0 / 0
+   * - column gap
+     - 27.3% / 29.6% / 28.3%
+     - 60.0% / 63.4% / 63.4%
+     - 7 / 209 / 151
+     - 0 / 0 / 0
+   * - north channel
+     - 22.3% / 21.5% / 19.3%
+     - 62.7% / 54.9% / 57.1%
+     - 155 / 46 / 160
+     - 0 / 0 / 0
+   * - south channel
+     - 22.8% / 21.4% / 20.8%
+     - 63.2% / 58.2% / 57.5%
+     - 160 / 184 / 163
+     - 0 / 0 / 0
+
+The column gap still carries the class 2 and 3 result buses at 63% use,
+with 151 gcells at 90% or more against 209 on the larger die, and no
+macro channel overflows. The map of s24-record's global routes, drawn by
+``scripts/route_map.py``:
+
+.. image:: ../doc/images/staghorn24_record_route_map.png s24-closure-dev routed with 0 violations after detailed
 routing and 3 antenna nets before the routed repair.
 
 The runs of record
@@ -317,6 +354,11 @@ worst hold path is a line-bank scan input at the fast corner, from
 (+0.056 ns), the same kind of path as in release 1.1. The count of 58,535 placed cells lies 2.8% under the
 grade's estimate of 60,200 and under the ceiling of 62,000, so the
 estimate stands.
+
+The routed layout of run s24-record (Metal2 to Metal5, the ten SRAMs in
+orange):
+
+.. image:: ../doc/images/staghorn24_layout.png
 
 Macro clock advance and macro-input hold cells
 ----------------------------------------------
