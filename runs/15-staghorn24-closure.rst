@@ -384,8 +384,16 @@ to speed up the macro branch to the far banks or delay their registers'
 leaves. One reading was taken at the tree stage from s24-record's
 placement: with the branch's buffers 900 and 1,200 um apart instead of
 600, ``bank_o2``'s clock arrived at 1.910 and 2.114 ns against 1.982, so
-the spacing is not the cause, and the setting was not kept. Both failures
-stand in ``signoff/pending``.
+the spacing is not the cause, and the setting was not kept. A second
+reading delayed the other side instead: after the padding, each group of
+address and capture registers of a macro whose advance stayed under
+0.6 ns got a delay gate on its clock leaf (34 gates each at ``bank_o0``
+and ``bank_o2``), inserted at the tree stage as useful skew. With
+``sg13g2_dlygate4sd1_1`` the two advances came to 0.672 and 0.571 ns, and
+with ``sg13g2_dlygate4sd3_1`` to 1.049 and 0.951 ns, on target, with the
+tree stage's setup (+0.011 ns) and hold (+0.030 ns) unchanged (runs
+s24skew-sd1 and s24skew-sd3, a changed copy of the tree script, not
+committed). Both failures stand in ``signoff/pending``.
 
 staghorn24_eco on the working build (runs s24eco-a to s24eco-d)
 ---------------------------------------------------------------

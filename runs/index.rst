@@ -597,3 +597,27 @@ and taps plus macros, over the core.
      -
      - 2,762 x 1,841
      - 15-staghorn24-closure
+   * - s24skew-sd1
+     - 993be3e, uncommitted
+     - tree stage from s24-record's placement with a dlygate4sd1 on the clock leaves of bank_o0's and bank_o2's registers: advances 0.672 and 0.571 ns
+     - +0.011 (tree)
+     - 0.000
+     - +0.029
+     -
+     -
+     -
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure
+   * - s24skew-sd3
+     - 993be3e, uncommitted
+     - the same with dlygate4sd3: advances 1.049 and 0.951 ns
+     - +0.011 (tree)
+     - 0.000
+     - +0.030
+     -
+     -
+     -
+     -
+     - 2,762 x 1,841
+     - 15-staghorn24-closure

@@ -113,7 +113,9 @@ of record yet.
   builds only 0.23 ns of the 1.0 ns advance there, and the routed
   advance then rests on the registers' routed tree. Hold at every macro
   input is met (sign-off hold +0.056 ns). Both stand in
-  `signoff/pending`.
+  `signoff/pending`. A delay gate on the clock leaves of those banks'
+  registers brought the advance to about 1.0 ns at the tree stage in a
+  first reading, which is not yet part of the flow.
 - staghorn24_eco passed every sign-off check on a working build, in two
   partial runs (59 cells added, none moved). Its run from a clean
   checkout, its views and release 2.0 are open.
