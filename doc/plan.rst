@@ -598,9 +598,9 @@ register by register, and it left registers of both sides without a
 partner, so that the registers that read them could not be compared. Each
 change below removes one group of unpaired registers. None changes a
 cycle, an output or the area, and the bench runs unchanged on the patched
-sources. The ``rtl`` check was run alone after each step on a placed
-database with the scan chains stitched (run record
-15-staghorn24-closure).
+sources. The ``rtl`` check was run alone after each step, and it passed
+on placed databases with the scan chains stitched and in both full runs
+of record (run record 15-staghorn24-closure).
 
 .. list-table::
    :header-rows: 1
