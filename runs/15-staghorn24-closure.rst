@@ -393,7 +393,12 @@ and ``bank_o2``), inserted at the tree stage as useful skew. With
 with ``sg13g2_dlygate4sd3_1`` to 1.049 and 0.951 ns, on target, with the
 tree stage's setup (+0.011 ns) and hold (+0.030 ns) unchanged (runs
 s24skew-sd1 and s24skew-sd3, a changed copy of the tree script, not
-committed). Both failures stand in ``signoff/pending``.
+committed). s24skew-sd3 was then routed: +0.499 ns setup and -0.042 ns
+hold before repair, against +0.492 and -0.040 in s24-record, and after
+the first repair round +0.496 ns and -0.014 ns at the fast corner, where
+s24-record had +0.032 ns. It was stopped there, at the end of the
+session, so its delay-cell count and routed advance are not known. Both
+failures stand in ``signoff/pending``.
 
 staghorn24_eco on the working build (runs s24eco-a to s24eco-d)
 ---------------------------------------------------------------

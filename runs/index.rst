@@ -611,10 +611,10 @@ and taps plus macros, over the core.
      - 15-staghorn24-closure
    * - s24skew-sd3
      - 993be3e, uncommitted
-     - the same with dlygate4sd3: advances 1.049 and 0.951 ns
-     - +0.011 (tree)
+     - the same with dlygate4sd3: advances 1.049 and 0.951 ns; routed, then stopped after the first repair round
+     - +0.496 (repair 1)
      - 0.000
-     - +0.030
+     - -0.014 (repair 1)
      -
      -
      -
