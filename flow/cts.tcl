@@ -287,6 +287,33 @@ for {set round 0} {$round < 40} {incr round} {
   if {$padded == 0} break
 }
 
+# LATE REGISTER LEAVES
+# Padding only delays a macro's clock, so a macro whose branch already arrives late keeps a small
+# advance. Where the advance is still under 0.6 ns, each clock leaf of that macro's address and
+# capture registers gets a delay gate instead (useful skew), which moves the registers later.
+# Their paths to and from the logic had several ns of setup to give at the tree stage.
+if {$::env(MACRO_LEAF_DELAY_CELL) ne ""} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach macro $macros {
+    set name [$macro getName]
+    lassign [dict get $registers $name] address capture
+    set advance [expr {min([mean_arrival $address slow], [mean_arrival $capture slow]) - [arrival [get_pins $name/A_CLK] slow]}]
+    if {$advance >= 0.6} continue
+    set leaves [dict create]
+    foreach clock_pin [concat $address $capture] {
+      dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    set index 0
+    dict for {net pins} $leaves {
+      set gate macro_leaf_delay_${index}_[string map {. _} $name]
+      insert_buffer -buffer_cell $::env(MACRO_LEAF_DELAY_CELL) -load_pins $pins -buffer_name $gate -net_name ${gate}_net
+      incr index
+    }
+    puts "late register leaves of $name: $index delay gates, advance [format %.3f $advance] ns before"
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
