@@ -194,12 +194,31 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # nets 3.2 mm. Each driver still over a limit on the extracted wires is made stronger: weak
 # buffers and single-strength flops are swapped, and any other driver gets an sg13g2_buf_8
 # beside it for its loads more than 50 um away.
+# A later step of the same round can still reroute a net longer: in staghorn24's release run a
+# net at 96% of its capacitance limit after the second round came out of the last one 3% over.
+# With LONG_NET_MARGIN (percent) set, drivers that close to a slew or capacitance limit are
+# made stronger as well.
+proc near_limit {line margin} {
+  if {[string match "*VIOLATED*" $line]} {
+    return 1
+  }
+  if {$margin == 0 || [lindex $line end] ne "(MET)"} {
+    return 0
+  }
+  lassign $line pin limit value
+  return [expr {$value > $limit * (1.0 - $margin / 100.0)}]
+}
+
 set limit_report $report_dir/long_nets_$::env(REPAIR_OUTPUT).rpt
-report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 100000 -digits 3 > $limit_report
+if {$::env(LONG_NET_MARGIN) > 0} {
+  report_check_types -max_slew -max_capacitance -scenes slow -max_count 1000000 -digits 3 > $limit_report
+} else {
+  report_check_types -max_slew -max_capacitance -violators -scenes slow -max_count 100000 -digits 3 > $limit_report
+}
 set long_nets [dict create]
 set file [open $limit_report]
 foreach line [split [read $file] \n] {
-  if {![string match "*VIOLATED*" $line]} continue
+  if {![near_limit $line $::env(LONG_NET_MARGIN)]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {[llength $pin] != 1} continue
   set net [[sta::sta_to_db_pin $pin] getNet]

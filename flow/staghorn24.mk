@@ -14,7 +14,8 @@ staghorn24_CONGESTION = $(staghorn24_DIR)/reports/congestion.rpt
 
 STAGHORN24 = $(MAKE) FLOW_DIR=$(staghorn24_DIR) \
   VERILOG_FILES="$(patsubst rtl/%,$(abspath $(staghorn24_SRC))/rtl/%,$(sort $(wildcard rtl/*.sv)))" \
-  SYNTH_SCRIPT=$(CURDIR)/flow/synth_register_names.tcl SYNTH_ARGS=-nordff PLACE_TIMING_DRIVEN=1 MACRO_LEAF_DELAY_CELL=sg13g2_dlygate4sd3_1 \
+  SYNTH_SCRIPT=$(CURDIR)/flow/synth_register_names.tcl SYNTH_ARGS=-nordff PLACE_TIMING_DRIVEN=1 \
+  MACRO_LEAF_DELAY_CELL=sg13g2_dlygate4sd3_1 LONG_NET_MARGIN=10 \
   DIE_WIDTH=2762 DIE_HEIGHT=1841 COLUMN_GAP=106 PLACED_ESTIMATE=60200 ROUTE_THREADS=7 EARLY_CONFIG=$(staghorn24_CONFIG)
 
 # PATCHED SOURCES
