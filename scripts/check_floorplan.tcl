@@ -200,7 +200,7 @@ proc clock_port {iterm} {
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
       sg13g2_*lgcp* { set net [[$inst findITerm CLK] getNet] }
-      sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* - sg13g2_dlygate* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
       default { break }
     }
   }
