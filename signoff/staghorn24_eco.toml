@@ -66,20 +66,21 @@ reason = "bit 62 is bit 14 of pixel lane 3, ignored in pixel beats, and no heade
 # FROZEN BASE
 # The edge ECO on staghorn24's final database. The zero flags are constant with edge replication,
 # so synthesis drops their registers and the ECO removes them with their clock sinks and the dead
-# cells of their cones, named below. No register is added, and no start cell is moved.
+# cells of their cones, named below from the ECO stage's reports/eco_removed.txt on this base.
+# Two are hold buffers whose names follow the base's repair, so the list is renewed whenever the
+# base database changes. No register is added, and no start cell is moved.
 [frozen]
 start = "build/staghorn24/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_tap_select.column_zero_pending*", "u_tap_select.tap_column_zero*", "u_tap_select.tap_row_zero*",
-          "_156705_", "_156831_", "_156854_", "_156886_", "_156955_",
-          "_156967_", "_156970_", "_156973_", "_156976_", "_156979_", "_156982_", "_156984_",
-          "_156987_", "_156989_", "_156991_", "_156993_", "_156994_", "_156996_", "_156997_",
-          "_156999_", "_157002_", "_157004_", "_157005_", "_157007_", "_157008_", "_157010_",
-          "_157012_", "_157014_", "_157015_", "_157017_", "_157018_", "_161188_", "_161349_",
-          "_161351_", "_161383_", "_161415_", "_167409_", "_167412_", "_167431_", "_167433_",
-          "_167436_", "_167438_", "_167440_", "_167442_", "_167443_", "_167445_", "_167446_",
-          "_167620_", "_167623_", "hold25845", "hold25992", "place19536", "place19553",
-          "place19554", "place19555"]
+          "_156705_", "_156831_", "_156854_", "_156886_", "_156955_", "_156967_", "_156970_",
+          "_156973_", "_156976_", "_156979_", "_156982_", "_156984_", "_156987_", "_156989_",
+          "_156991_", "_156993_", "_156994_", "_156996_", "_156997_", "_156999_", "_157002_",
+          "_157004_", "_157005_", "_157007_", "_157008_", "_157010_", "_157012_", "_157014_",
+          "_157015_", "_157017_", "_157018_", "_161188_", "_161349_", "_161351_", "_161383_",
+          "_161415_", "_167409_", "_167412_", "_167431_", "_167433_", "_167436_", "_167438_",
+          "_167440_", "_167442_", "_167443_", "_167445_", "_167446_", "_167620_", "_167623_",
+          "hold25878", "hold26021", "place19536", "place19553", "place19554", "place19555"]
 reason = "registers of the zero flags, constant 0 with edge replication and removed with their clock sinks; then the gates and the hold and repair buffers of their cones, which no load reads any more (the ECO lists every removed cell in reports/eco_removed.txt)"
 
 [[goal]]
