@@ -19,6 +19,24 @@ staghorn,setup_slack_ns,0.274577
 staghorn,synth_cells,49819
 staghorn,timed_endpoints,35210
 staghorn,wire_length_um,4.08562e+06
+staghorn24,bench_frame_cycles,142986
+staghorn24,bench_frame_pixels,32768
+staghorn24,bench_multipliers,10
+staghorn24,cell_area_um2,1.09211e+06
+staghorn24,core_area_um2,4.88663e+06
+staghorn24,die_area_um2,5.08484e+06
+staghorn24,die_aspect,1.50027
+staghorn24,excepted_endpoints,330
+staghorn24,exceptions,18
+staghorn24,frame_pair_cycles_1024,4.57555e+06
+staghorn24,hold_slack_ns,0.050113
+staghorn24,max_delays_ns,8.695
+staghorn24,period_ns,8.695
+staghorn24,power_mw,54.0766
+staghorn24,setup_slack_ns,0.923377
+staghorn24,synth_cells,93022
+staghorn24,timed_endpoints,35916
+staghorn24,wire_length_um,3.6746e+06
 staghorn_eco,bench_frame_cycles,208523
 staghorn_eco,bench_frame_pixels,32768
 staghorn_eco,bench_multipliers,5
@@ -39,21 +57,3 @@ staghorn_eco,setup_slack_ns,0.283748
 staghorn_eco,synth_cells,49651
 staghorn_eco,timed_endpoints,35090
 staghorn_eco,wire_length_um,4.07542e+06
-staghorn24,bench_frame_cycles,142986
-staghorn24,bench_frame_pixels,32768
-staghorn24,bench_multipliers,10
-staghorn24,cell_area_um2,1.09151e+06
-staghorn24,core_area_um2,4.88663e+06
-staghorn24,die_area_um2,5.08484e+06
-staghorn24,die_aspect,1.50027
-staghorn24,excepted_endpoints,330
-staghorn24,exceptions,18
-staghorn24,frame_pair_cycles_1024,4.57555e+06
-staghorn24,hold_slack_ns,0.05635
-staghorn24,max_delays_ns,8.695
-staghorn24,period_ns,8.695
-staghorn24,power_mw,53.9957
-staghorn24,setup_slack_ns,0.900359
-staghorn24,synth_cells,93022
-staghorn24,timed_endpoints,35916
-staghorn24,wire_length_um,3.66713e+06
