@@ -37,6 +37,25 @@ staghorn24,setup_slack_ns,0.923377
 staghorn24,synth_cells,93022
 staghorn24,timed_endpoints,35916
 staghorn24,wire_length_um,3.6746e+06
+staghorn24_eco,bench_frame_cycles,142986
+staghorn24_eco,bench_frame_pixels,32768
+staghorn24_eco,bench_multipliers,10
+staghorn24_eco,cell_area_um2,1.09074e+06
+staghorn24_eco,core_area_um2,4.88663e+06
+staghorn24_eco,die_area_um2,5.08484e+06
+staghorn24_eco,die_aspect,1.50027
+staghorn24_eco,eco_cells_touched,59
+staghorn24_eco,excepted_endpoints,330
+staghorn24_eco,exceptions,18
+staghorn24_eco,frame_pair_cycles_1024,4.57555e+06
+staghorn24_eco,hold_slack_ns,0.050126
+staghorn24_eco,max_delays_ns,8.695
+staghorn24_eco,period_ns,8.695
+staghorn24_eco,power_mw,53.9262
+staghorn24_eco,setup_slack_ns,0.198174
+staghorn24_eco,synth_cells,92896
+staghorn24_eco,timed_endpoints,35796
+staghorn24_eco,wire_length_um,3.67115e+06
 staghorn_eco,bench_frame_cycles,208523
 staghorn_eco,bench_frame_pixels,32768
 staghorn_eco,bench_multipliers,5
