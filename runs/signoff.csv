@@ -19,26 +19,6 @@ staghorn,setup_slack_ns,0.274577
 staghorn,synth_cells,49819
 staghorn,timed_endpoints,35210
 staghorn,wire_length_um,4.08562e+06
-staghorn_eco,bench_frame_cycles,208523
-staghorn_eco,bench_frame_pixels,32768
-staghorn_eco,bench_multipliers,5
-staghorn_eco,cell_area_um2,1.04184e+06
-staghorn_eco,core_area_um2,4.76619e+06
-staghorn_eco,die_area_um2,4.96405e+06
-staghorn_eco,die_aspect,1.50027
-staghorn_eco,eco_cells_touched,99
-staghorn_eco,excepted_endpoints,330
-staghorn_eco,exceptions,18
-staghorn_eco,frame_pair_budget_use,0.981285
-staghorn_eco,frame_pair_cycles_1024,6.67274e+06
-staghorn_eco,hold_slack_ns,0.058848
-staghorn_eco,max_delays_ns,8.695
-staghorn_eco,period_ns,8.695
-staghorn_eco,power_mw,43.945
-staghorn_eco,setup_slack_ns,0.283748
-staghorn_eco,synth_cells,49651
-staghorn_eco,timed_endpoints,35090
-staghorn_eco,wire_length_um,4.07542e+06
 staghorn24,bench_frame_cycles,142986
 staghorn24,bench_frame_pixels,32768
 staghorn24,bench_multipliers,10
@@ -57,3 +37,23 @@ staghorn24,setup_slack_ns,0.900359
 staghorn24,synth_cells,93022
 staghorn24,timed_endpoints,35916
 staghorn24,wire_length_um,3.66713e+06
+staghorn_eco,bench_frame_cycles,208523
+staghorn_eco,bench_frame_pixels,32768
+staghorn_eco,bench_multipliers,5
+staghorn_eco,cell_area_um2,1.04183e+06
+staghorn_eco,core_area_um2,4.76619e+06
+staghorn_eco,die_area_um2,4.96405e+06
+staghorn_eco,die_aspect,1.50027
+staghorn_eco,eco_cells_touched,99
+staghorn_eco,excepted_endpoints,330
+staghorn_eco,exceptions,18
+staghorn_eco,frame_pair_budget_use,0.981285
+staghorn_eco,frame_pair_cycles_1024,6.67274e+06
+staghorn_eco,hold_slack_ns,0.057952
+staghorn_eco,max_delays_ns,8.695
+staghorn_eco,period_ns,8.695
+staghorn_eco,power_mw,43.9419
+staghorn_eco,setup_slack_ns,0.276343
+staghorn_eco,synth_cells,49651
+staghorn_eco,timed_endpoints,35090
+staghorn_eco,wire_length_um,4.07543e+06
