@@ -319,5 +319,7 @@ first full pass (run record 14-staghorn24-first-pass).
      - make signoff builds the released line and staghorn24 as independent
        targets that run side by side at pinned thread counts, about 3.5 h.
      - s24-pass-1 and rebuild-1.1, which ran the two targets side by side
-       from clean checkouts; the release run of both lines with
-       staghorn24's ECO revision is still to come
+       from clean checkouts; release 2.0's runs release-2.0-a (released
+       line, 3 h 23 min) and s24-release (2 h 40 min beside it); one run of
+       ``make signoff`` at one commit with all four builds passing is still
+       to come (run record 16-release-2.0)

@@ -549,7 +549,14 @@ staghorn24's final database is built, ``signoff-staghorn24`` makes
 staghorn24_eco from it by the released ECO stage and signs off both
 revisions side by side. staghorn24 alone took 1 h 02 min to GDS and
 1 h 01 min more for its views, sign-off run and scripts (run
-s24-record-1), while other runs shared the machine.
+s24-record-1), while other runs shared the machine. In release 2.0's run
+the released line took 3 h 23 min beside staghorn24 (run release-2.0-a),
+and staghorn24 with staghorn24_eco 2 h 40 min beside the released line's
+sign-off (run s24-release). Both lines side by side therefore take about
+3.5 h, as planned (review row D5). In s24-release the ECO revision's
+sign-off run was killed for lack of memory while four sign-off runs
+shared the machine's 48 GiB, and was repeated alone. In one run of ``make
+signoff`` the two lines' sign-off runs can also overlap, four at a time.
 
 RTL freeze of staghorn24
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,3 +652,17 @@ crossed the band on a weak driver, about 500 um of wire, and was the worst
 placed path (-0.125 ns on the derived outline, run s24-outline). With
 timing weights the placement stage of the final netlist ends at +0.116 ns,
 and that path at +1.103 ns (run s24-record).
+
+The clock of the odd line banks of classes 0 and 2 reaches them last on
+the macro branch, at about 1.9 ns, so padding alone builds only 0.2 to
+0.4 ns of their 1.0 ns advance, and hold repair then put 806 delay cells
+in front of the macro inputs against the 760 planned. In this grade the
+tree stage therefore also delays the clock leaves of the address and
+capture registers of any macro whose advance stays under 0.6 ns after
+padding, with one ``sg13g2_dlygate4sd3_1`` on each leaf (34 at each of
+``bank_o0`` and ``bank_o2``). Those registers' paths to and from the logic
+have several ns of setup. The routed advance is then 1.359 and 1.208 ns at
+those banks and 625 delay cells sit at the macro inputs (run s24-release,
+run record 16-release-2.0). The routed repair of this grade also strengthens drivers
+within 10% of a slew or capacitance limit, since a net rerouted in the
+last round can otherwise end just over its limit.

@@ -272,8 +272,10 @@ with 151 gcells at 90% or more against 209 on the larger die, and no
 macro channel overflows. The map of s24-record's global routes, drawn by
 ``scripts/route_map.py``:
 
-.. image:: ../doc/images/staghorn24_record_route_map.png s24-closure-dev routed with 0 violations after detailed
-routing and 3 antenna nets before the routed repair.
+.. image:: ../doc/images/staghorn24_record_route_map.png
+
+Run s24-closure-dev routed with 0 violations after detailed routing and 3
+antenna nets before the routed repair.
 
 The runs of record
 ------------------
@@ -358,7 +360,7 @@ estimate stands.
 The routed layout of run s24-record (Metal2 to Metal5, the ten SRAMs in
 orange):
 
-.. image:: ../doc/images/staghorn24_layout.png
+.. image:: ../doc/images/staghorn24_record_layout.png
 
 Macro clock advance and macro-input hold cells
 ----------------------------------------------
@@ -397,8 +399,10 @@ committed). s24skew-sd3 was then routed: +0.499 ns setup and -0.042 ns
 hold before repair, against +0.492 and -0.040 in s24-record, and after
 the first repair round +0.496 ns and -0.014 ns at the fast corner, where
 s24-record had +0.032 ns. It was stopped there, at the end of the
-session, so its delay-cell count and routed advance are not known. Both
-failures stand in ``signoff/pending``.
+session, so its delay-cell count and routed advance are not known. The
+delay gates then went into the tree stage as a setting of this grade, and
+with them both scripts pass on the release runs (run record
+16-release-2.0).
 
 staghorn24_eco on the working build (runs s24eco-a to s24eco-d)
 ---------------------------------------------------------------

@@ -621,3 +621,63 @@ and taps plus macros, over the core.
      -
      - 2,762 x 1,841
      - 15-staghorn24-closure
+   * - s24leaf-tree
+     - c5cda5a
+     - tree stage from s24-record's placement with the committed delay-gate setting: bank_o0 1.049 ns, bank_o2 0.951 ns at the slow corner
+     - +0.011 (tree)
+     - 0.000
+     - +0.030
+     -
+     -
+     -
+     -
+     - 2,762 x 1,841
+     - 16-release-2.0
+   * - release-2.0-a
+     - c5cda5a
+     - make signoff from an empty build folder: release 1.1 of both revisions, SIGNOFF PASS and every project script; ``--release`` passes
+     - +0.275 and +0.276 (sign-off)
+     - 0.000
+     - +0.060 and +0.058
+     - 0
+     - 0
+     - 54,497 and 54,475
+     - 52.2%
+     - 2,729 x 1,819
+     - 16-release-2.0
+   * - release-2.0-a (staghorn24)
+     - c5cda5a
+     - the same run's staghorn24 half to its final database: delay cells 625, routed advance met; electrical (one pin 308.7 fF against 300), the floorplan check's clock trace and staghorn24_eco's removed-cell names failed; stopped
+     - +0.923 (sign-off)
+     - 0.000
+     - +0.050
+     - 0
+     - 0 (router)
+     - 58,502
+     - 51.9%
+     - 2,762 x 1,841
+     - 16-release-2.0
+   * - s24-release
+     - 6f438eb to ab59f69
+     - make signoff-staghorn24 from an empty build folder: staghorn24 SIGNOFF PASS (30 passed) and every project script, ``--release`` passes
+     - +0.923 (sign-off)
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 58,540
+     - 51.9%
+     - 2,762 x 1,841
+     - 16-release-2.0
+   * - s24-release (staghorn24_eco)
+     - 6f438eb to ab59f69
+     - the edge ECO on that base (59 added, 0 moved): every project script passes; its sign-off run was killed out of memory and run again alone in the same checkout: SIGNOFF PASS (31 passed); ``--release`` not finished
+     - +0.198 (sign-off)
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 58,521
+     - 51.9%
+     - 2,762 x 1,841
+     - 16-release-2.0

@@ -18,42 +18,44 @@ revision of each grade reads a bicubic tap outside the frame as zero, and
 the ECO revision (staghorn_eco, staghorn24_eco) reads the nearest edge
 pixel, made by a scripted ECO on the base revision's routed database.
 
-![staghorn24 routed layout, run s24-record](doc/images/staghorn24_layout.png)
+![staghorn24 routed layout, run s24-release](doc/images/staghorn24_layout.png)
 
-staghorn24's routed layout in run s24-record (commit 96c154c): the ten
-SRAMs in orange, Metal5 in red, Metal4 in orange, Metal3 in green and
-Metal2 in blue. The keep-out is the clear square right of centre.
+staghorn24's routed layout in run s24-release: the ten SRAMs in orange,
+Metal5 in red, Metal4 in orange, Metal3 in green and Metal2 in blue. The
+keep-out is the clear square right of centre.
 
 ## Results
 
-Release 1.1 is commit ce12154, run release-2 (run record 12-release-1.1),
-rebuilt with the same figures in run rebuild-1.1 (commit a52375a).
-staghorn24 is run s24-record (commit 96c154c, run record
-15-staghorn24-closure), `make signoff-staghorn24 SIGNOFF_FLAGS=--record`
-from an empty build folder in a clean checkout. staghorn24_eco has no run
-of record yet.
+Release 2.0 holds four builds. The released line (staghorn 1.1 and
+staghorn_eco 1.1) comes from run release-2.0-a, `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a clean checkout at
+commit c5cda5a. staghorn24 and staghorn24_eco come from run s24-release,
+`make signoff-staghorn24 SIGNOFF_FLAGS=--record` in a clean checkout at
+commit ab59f69, run beside it. The recorded figures are committed in
+3b26c58 and d918e20. Run record 16-release-2.0 gives both
+and why the 24 frames/s half was run again.
 
-| target | specification | staghorn 1.1 | staghorn_eco 1.1 | staghorn24 |
-|---|---|---|---|---|
-| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.275 ns | +0.284 ns | +0.900 ns |
-| hold | met at every corner | +0.060 ns (fast) | +0.059 ns (fast) | +0.056 ns (fast) |
-| modes | func and shift, at slow, typical and fast | timed | timed | timed |
-| throughput, 1024 x 1024 pair | 4.8 M cycles (24 frames/s), 6.8 M accepted at 5 multipliers | 6.67 M (5 multipliers) | 6.67 M | 4.58 M (10 multipliers) |
-| abandoned frame | a prefix of the frame, with its tlast and tuser | both cases pass | both cases pass | both cases pass |
-| slew, capacitance, fanout | Liberty limits | pass | pass | pass |
-| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | the same, frozen | 2,762 x 1,841 um (locked area) |
-| utilization | 52% routed | 52.2% | 52.2% | 51.9% |
-| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | clean | clean | clean |
-| static IR drop | 3% per rail | pass | pass | 1.06 mV (0.09%) |
-| global-route overflow | none in a macro channel | 0 | 0 | 0 |
-| DRC, LVS | clean | pass | pass | pass |
-| scan | full scan, 9 chains, balanced | 1,033 to 1,034 flops | 1,030 to 1,031 | 1,055 to 1,056 |
-| placed cells | about 31,000 (plan: 50,500 at 5, 60,200 at 10; ceiling 62,000) | 54,497 | 54,476 | 58,535 |
-| ECO cells | at most 200 added or moved | 37 added, 0 moved | 99 added, 0 moved | |
-| power on the workload | | 44.12 mW | 43.95 mW | 54.00 mW |
-| mutants, coverage | sign-off bar: 85%, 70% in control | 29 of 30, control 20 of 20 | the same | the same; lines 98.6%, branches 97.9% |
-| project scripts | floorplan, layout, macro clock advance, scan shift, four-state | all pass | all pass | layout check (806 delay cells against 760) and macro clock advance (0.458 ns against 0.5) fail |
-| sign-off | SIGNOFF PASS | PASS (32 passed, `--release` passes) | PASS (32 passed, `--release` passes) | PASS (30 passed; `--release` not run) |
+| target | specification | staghorn 1.1 | staghorn_eco 1.1 | staghorn24 | staghorn24_eco |
+|---|---|---|---|---|---|
+| clk_core setup | 115 MHz at 1.08 V, 125 C | +0.275 ns | +0.276 ns | +0.923 ns | +0.198 ns |
+| hold | met at every corner | +0.060 ns (fast) | +0.058 ns (fast) | +0.050 ns (fast) | +0.050 ns (fast) |
+| modes | func and shift, at slow, typical and fast | timed | timed | timed | timed |
+| throughput, 1024 x 1024 pair | 4.8 M cycles (24 frames/s), 6.8 M accepted at 5 multipliers | 6.67 M (5 multipliers) | 6.67 M | 4.58 M (10 multipliers) | 4.58 M |
+| abandoned frame | a prefix of the frame, with its tlast and tuser | both cases pass | both cases pass | both cases pass | both cases pass |
+| slew, capacitance, fanout | Liberty limits | pass | pass | pass | pass |
+| outline | 1.5:1, short edges west and east | 2,729 x 1,819 um | the same, frozen | 2,762 x 1,841 um (locked area) | the same, frozen |
+| utilization | 52% routed | 52.2% | 52.2% | 51.9% | 51.9% |
+| keep-out | 150 x 150 um, no cells, no Metal1 to Metal4 | clean | clean | clean | clean |
+| static IR drop | 3% per rail | 1.52 mV (0.13%) | 1.52 mV | 1.05 mV (0.09%) | 1.05 mV |
+| global-route overflow | none in a macro channel | 0 | 0 | 0 | 0 |
+| DRC, LVS | clean | pass | pass | pass | pass |
+| scan | full scan, 9 chains, balanced | 1,033 to 1,034 flops | 1,030 to 1,031 | 1,055 to 1,056 | 1,052 to 1,053 |
+| placed cells | about 31,000 (plan: 50,500 at 5, 60,200 at 10; ceiling 62,000) | 54,497 | 54,475 | 58,540 | 58,521 |
+| ECO cells | at most 200 added or moved | 37 added, 0 moved | 99 added, 0 moved | | 59 added, 0 moved |
+| power on the workload | | 44.12 mW | 43.94 mW | 54.08 mW | 53.93 mW |
+| mutants, coverage | sign-off bar: 85%, 70% in control | 29 of 30, control 20 of 20 | the same | the same; lines 98.6%, branches 97.9% | the same; lines 98.6%, branches 97.4% |
+| project scripts | floorplan, layout, macro clock advance, scan shift, four-state | all pass | all pass | all pass | all pass |
+| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` passes | PASS (31 passed), `--release` passes | PASS (30 passed), `--release` passes | PASS (31 passed), `--release` not yet passed |
 
 ## Closed
 
@@ -63,23 +65,43 @@ of record yet.
 - Bit-exact reference model, full RTL and a self-checking bench of twelve
   runs for each revision, with the sustained workload, both abandon cases
   and the reset cases.
-- Release 1.1 of both revisions, signed off (SIGNOFF PASS, `--release`
-  passes), with views and pin-order files, by ECO on release 1.0's routed
-  database.
+- Release 1.1 of both revisions, rebuilt by release 2.0's run from release
+  1.0's sources with the current scripts: SIGNOFF PASS, `--release`
+  passes, views and pin-order files, the project's scripts pass.
 - staghorn24 at 10 multipliers: 142,986 cycles for the 256 x 128
   workload, 4,575,552 scaled to 1024 x 1024 against 4.8 M; both abandon
   cases fail without the fix of review row C6 and pass with it; RTL frozen
-  and outline derived and locked (2,762 x 1,841 um); the `rtl` check
-  passes after four changes that keep every cycle (plan, Changes after the
-  RTL freeze); its run of record from an empty build folder (s24-record) with every
-  sign-off check (`rtl` included) and the scan shift, four-state and
-  routed floorplan scripts; its views and pin-order files.
-- staghorn24_eco's sources, configuration and rules (`make
-  signoff-staghorn24` builds and signs it off after staghorn24); its bench
-  at 10 multipliers passes (16 of 16 items, in CI).
+  and outline locked (2,762 x 1,841 um); the `rtl` check passes after four
+  changes that keep every cycle; SIGNOFF PASS with every project script,
+  including the macro clock advance and the delay-cell count, which the
+  tree stage's delay gates on the far odd banks' register leaves fixed.
+- staghorn24_eco by the edge ECO on staghorn24's routed database (59 cells
+  added, none moved): SIGNOFF PASS and the project's scripts, its views
+  and pin-order files.
+- The released ECO revision's 56 ps hold loss is traced to a rerouted
+  neighbour of a clock net (run record 16).
 
 ## Open
 
+- Release 2.0 was not built by one `make signoff`: the released line's
+  figures come from release-2.0-a, and staghorn24's from s24-release,
+  after two fixes that only staghorn24 reads (a routed-repair margin and a
+  delay-gate step in the floorplan check's clock trace) and its ECO
+  revision's list of removed cells. The released line's commands are the
+  same at both commits. One run of `make signoff` at one commit is still
+  to be made.
+- The `rtl` check passes on both staghorn24 revisions, but one compare
+  point of about 28,400, `u_warp.vertical_products[24]`, rests on 20,000
+  random cycles and not on a proof. The released revisions have none.
+- Run s24-release's first sign-off run of staghorn24_eco was killed for
+  lack of memory with four sign-off runs on the machine, and was repeated
+  alone. `make signoff` can run four at once near the end of staghorn24's
+  build, so the next one-command run may meet the same limit.
+- staghorn24_eco's configuration names the cells that the ECO removes, two
+  of them hold buffers named by the base's repair. The list has to be
+  renewed whenever staghorn24's base database changes.
+- staghorn24_eco's `signoff run --release` has not passed yet: it was
+  started after its figures were recorded and had not finished.
 - Mutant 18 survives in both grades (29 of 30 caught, 20 of 20 in
   control logic): `~last_column` in the shift field's segment load. A
   segment boundary always lies left of the last block, so the inverted
@@ -95,35 +117,9 @@ of record yet.
 - `rtl/` holds release 1.0's frozen sources, which carry the fault of
   review row C6 (abandon and late_abandon fail on them). Only the 1.1
   revisions and staghorn24, built from patched copies, are fixed.
-- The released ECO revisions are not yet rebuilt with the corrected ECO
-  stage. In run rebuild-1.1 the base revision 1.1's database differed from
-  release-2's in its bytes though not in its DEF, and the ECO revision got
-  two more antenna diodes. The cause was found in the ECO stage (dead
-  gates swept in the order of their handles' addresses, which changes the
-  object numbers that new cells take) and fixed; two runs of staghorn24's
-  ECO now give byte-equal databases (run record 15).
-- The ECO revision 1.1's worst hold path (a line-bank scan input,
-  `write_data[416]` to `bank_address[17]`) lost 56 ps at the slow corner
-  against the base revision, still +0.059 ns; the cause is not traced.
-- staghorn24 is not signed off: two of the project's scripts fail on run
-  s24-record. The layout check counts 806 delay cells in front of macro
-  inputs against the plan's 760, and the routed macro clock advance at
-  `bank_o2` is 0.458 ns against 0.5 ns. The macro clock branch to the
-  far odd banks arrives late (1.98 ns at the tree stage), so the tree
-  builds only 0.23 ns of the 1.0 ns advance there, and the routed
-  advance then rests on the registers' routed tree. Hold at every macro
-  input is met (sign-off hold +0.056 ns). Both stand in
-  `signoff/pending`. A delay gate on the clock leaves of those banks'
-  registers brought the advance to about 1.0 ns at the tree stage in a
-  first reading, which is not yet part of the flow.
-- staghorn24_eco passed every sign-off check on a working build, in two
-  partial runs (59 cells added, none moved). Its run from a clean
-  checkout, its views and release 2.0 are open.
-- Release 2.0 (both grades from one `make signoff`, `--release` for all
-  four builds) has not run. The released line's scripts changed (a
-  placement setting whose default keeps the released command, and the ECO
-  stage above), so the release run must also show release 1.1's recorded
-  figures again.
+- An ECO can move a clock arrival by some tens of ps through the coupling
+  of rerouted neighbours, since the frozen check keeps only the clock
+  tree's own cells and wires (the 56 ps above, run record 16).
 
 ## Documents
 
