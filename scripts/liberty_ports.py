@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Port timing of a block's Liberty view by port group: worst setup and hold, longest clock-to-output."""
 import re
 import sys
 
