@@ -153,8 +153,8 @@ floorplan, scan and select-register checks, the macro clock advance and
 without the fix of review row C6, the same sign-off checks at 10
 multipliers, staghorn24_eco's bench, and its flow through placement with
 the same checks. From a clean clone with an empty
-HOME it passed in 18 min 57 s at commit 5d7c762, while other runs shared
-the machine.
+HOME it passed in 20 min 43 s at commit 25f37eb, while a sign-off run
+shared the machine.
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
