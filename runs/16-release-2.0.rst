@@ -276,8 +276,10 @@ changes only ``runs/signoff.csv``), ``signoff run --release`` passed in
     SIGNOFF PASS staghorn24: 31 passed; not applicable: frozen, levels, faults
 
 staghorn24_eco's figures were committed after its repeated sign-off run
-(3b26c58). Its ``--release`` run was started in the same checkout and
-had not finished when this record was written.
+(3b26c58), and its ``--release`` run then passed in 28 minutes in the
+same checkout::
+
+    SIGNOFF PASS staghorn24_eco: 32 passed; not applicable: levels, faults
 
 The released ECO revision's hold loss
 -------------------------------------
@@ -334,7 +336,5 @@ Not run or not checked
   point of 28,471 (28,423 on the ECO revision),
   ``u_warp.vertical_products[24]``, rests on 20,000 random cycles and not
   on a proof, as in s24-record. The released revisions have no such point.
-- staghorn24_eco's ``--release`` run had not finished when this record was
-  written.
 - The ECO stage was not run twice on s24-release's base.
 - Mutant 18 survives in every build, as before.

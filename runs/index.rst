@@ -671,7 +671,7 @@ and taps plus macros, over the core.
      - 16-release-2.0
    * - s24-release (staghorn24_eco)
      - 6f438eb to ab59f69
-     - the edge ECO on that base (59 added, 0 moved): every project script passes; its sign-off run was killed out of memory and run again alone in the same checkout: SIGNOFF PASS (31 passed); ``--release`` not finished
+     - the edge ECO on that base (59 added, 0 moved): every project script passes; its sign-off run was killed out of memory and run again alone in the same checkout: SIGNOFF PASS (31 passed); ``--release`` passes
      - +0.198 (sign-off)
      - 0.000
      - +0.050

@@ -55,7 +55,7 @@ and why the 24 frames/s half was run again.
 | power on the workload | | 44.12 mW | 43.94 mW | 54.08 mW | 53.93 mW |
 | mutants, coverage | sign-off bar: 85%, 70% in control | 29 of 30, control 20 of 20 | the same | the same; lines 98.6%, branches 97.9% | the same; lines 98.6%, branches 97.4% |
 | project scripts | floorplan, layout, macro clock advance, scan shift, four-state | all pass | all pass | all pass | all pass |
-| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` passes | PASS (31 passed), `--release` passes | PASS (30 passed), `--release` passes | PASS (31 passed), `--release` not yet passed |
+| sign-off | SIGNOFF PASS | PASS (31 passed), `--release` passes | PASS (31 passed), `--release` passes | PASS (30 passed), `--release` passes | PASS (31 passed), `--release` passes |
 
 ## Closed
 
@@ -72,12 +72,13 @@ and why the 24 frames/s half was run again.
   workload, 4,575,552 scaled to 1024 x 1024 against 4.8 M; both abandon
   cases fail without the fix of review row C6 and pass with it; RTL frozen
   and outline locked (2,762 x 1,841 um); the `rtl` check passes after four
-  changes that keep every cycle; SIGNOFF PASS with every project script,
+  changes that keep every cycle; SIGNOFF PASS with every project script
+  and `--release` passing,
   including the macro clock advance and the delay-cell count, which the
   tree stage's delay gates on the far odd banks' register leaves fixed.
 - staghorn24_eco by the edge ECO on staghorn24's routed database (59 cells
-  added, none moved): SIGNOFF PASS and the project's scripts, its views
-  and pin-order files.
+  added, none moved): SIGNOFF PASS, `--release` passes, the project's
+  scripts pass, its views and pin-order files.
 - The released ECO revision's 56 ps hold loss is traced to a rerouted
   neighbour of a clock net (run record 16).
 
@@ -100,8 +101,6 @@ and why the 24 frames/s half was run again.
 - staghorn24_eco's configuration names the cells that the ECO removes, two
   of them hold buffers named by the base's repair. The list has to be
   renewed whenever staghorn24's base database changes.
-- staghorn24_eco's `signoff run --release` has not passed yet: it was
-  started after its figures were recorded and had not finished.
 - Mutant 18 survives in both grades (29 of 30 caught, 20 of 20 in
   control logic): `~last_column` in the shift field's segment load. A
   segment boundary always lies left of the last block, so the inverted
