@@ -279,7 +279,7 @@ and ``die_aspect`` (1.500) passed.
   passed on both netlists. The cause is not found, and the check stays in
   ``signoff/pending``.
 
-  One lead was tried in two scratch builds at commit aafb0e4, not
+  One possible cause was tried in two scratch builds at commit aafb0e4, not
   committed: the check alone against each build's floorplan database
   (scan flops in, before placement). With the sources as they are, 518
   registers on each side had no partner, most of them the matcher's
