@@ -556,7 +556,9 @@ sign-off (run s24-release). Both lines side by side therefore take about
 3.5 h, as planned (review row D5). In s24-release the ECO revision's
 sign-off run was killed for lack of memory while four sign-off runs
 shared the machine's 48 GiB, and was repeated alone. In one run of ``make
-signoff`` the two lines' sign-off runs can also overlap, four at a time.
+signoff`` the two lines' sign-off runs could also overlap, four at a time,
+so each sign-off run now waits for one of two machine-wide slots
+(``scripts/slot.sh``, ``SIGNOFF_SLOTS`` in ``flow/backend.mk``).
 
 RTL freeze of staghorn24
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -136,8 +136,12 @@ signoff-revision: $(REVISION_DIR)/6_final.gds
 	  $(MAKE) $$check REVISION=$(REVISION) || { echo "FAILED $$check ($(REVISION))"; status=1; }; \
 	done; exit $$status
 
+# A sign-off run waits for one of SIGNOFF_SLOTS machine-wide slots (scripts/slot.sh), so that no
+# more than two run at once.
+SIGNOFF_SLOTS = 2
+
 revision-signoff-run: $(REVISION_DIR)/6_final.gds
-	$(RUN) signoff run $($(REVISION)_CONFIG) --out build/signoff/$(REVISION) -j 8 $(SIGNOFF_FLAGS) 2>&1 \
+	$(RUN) env SLOTS=$(SIGNOFF_SLOTS) scripts/slot.sh signoff run $($(REVISION)_CONFIG) --out build/signoff/$(REVISION) -j 8 $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOG_DIR)/signoff_$(REVISION)_run.log
 
 revision-check-routed-floorplan: $(REVISION_DIR)/6_final.odb
