@@ -216,12 +216,15 @@ Every frame pair begins with its own configuration packet. Raster packets
 are numbered by their arrival: the first raster packet of a frame that is
 accepted is R(-8), and a discarded one gets no number.
 
-Configuration is taken as a whole when its packet ends. A configuration
-packet that follows the last raster packet of the previous frame is held
-until that frame's output beats have all been written to the output FIFO, so
-that the width, offset and table never change under a frame. The header and
-at most one payload beat are accepted, and s_axis_tready then stays low
-until the previous frame has drained.
+Configuration is taken as a whole when its packet ends, and its frame
+opens then. A frame that is still open when a configuration header arrives
+is abandoned earlier, when the header is taken (section Where requests
+meet). A configuration packet that follows the last raster packet of the
+previous frame is held until that frame's output beats have all been
+written to the output FIFO, so that the width, offset and table never
+change under a frame. The header and at most one payload beat are
+accepted, and s_axis_tready then stays low until the previous frame has
+drained.
 
 Arithmetic
 ----------
@@ -330,9 +333,9 @@ the frame, and the tap is the mask log pixel at the clamped position::
     c' = min(max(c, 0), W - 1)
     M(k, j) = mask log pixel (r', c')
 
-Since a shift is at most 4.5 pixels in each axis, x0 lies between -5 and
-W + 3 and y0 between -5 and H + 3, so tap columns run from -6 to W + 5 and
-tap rows from -6 to H + 5. The clamp gives the nearest edge pixel:
+Since a shift is at most 4 pixels in each axis, x0 lies between -4 and
+W + 3 and y0 between -4 and H + 3, so tap columns run from -5 to W + 5 and
+tap rows from -5 to H + 5. The clamp gives the nearest edge pixel:
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +425,9 @@ Where requests meet
    * - packet shorter than its kind (tlast early)
      - The missing payload beats are taken as beats of all zeros, before log
        conversion, so a missing pixel becomes T[0] and a missing
-       configuration field becomes 0. s_axis_tready is low while they are
-       supplied.
+       configuration field becomes 0. While they are supplied, at most the
+       next two beats are accepted, and they are handled after the last
+       zero beat.
    * - packet longer than its kind
      - The beats after the last payload beat are accepted and discarded up
        to and including the one with tlast.
@@ -434,14 +438,18 @@ Where requests meet
        block packet, a raster packet after R(H-1), and block or raster
        packets with no frame open.
    * - configuration header while a frame is open (before R(H-1) ends)
-     - The open frame is abandoned. Its beats written to the output FIFO
-       before the cycle in which the new configuration takes effect are
-       sent in order, and no later beat of it. They are a prefix of the
+     - The open frame is abandoned when the block takes the header: in the
+       third clk_core cycle after the one in which the header is accepted,
+       or, where beats accepted before it still wait (a packet stalled by
+       back-pressure, a short packet's zero fill), in the third cycle after
+       the one in which the last of them, or the last zero beat, is passed
+       on. Its beats written to the output FIFO before that cycle are sent
+       in order, and no later beat of it. They are a prefix of the
        whole frame's beats, and each carries the tlast and tuser it has in
        the whole frame (tlast at the end of every row of the old width,
        tuser on the frame's first beat). The display pipeline may therefore
        get a partial frame, possibly ending in mid-row. The configuration is
-       then taken and starts a new frame.
+       taken when its packet ends and starts a new frame.
    * - configuration header after R(H-1)
      - The packet is held (after its header and at most one payload beat)
        until the previous frame's output beats are in the output FIFO, then
@@ -491,8 +499,8 @@ is low during a display reset.
 Every output frame starts with m_axis_tuser, and the display pipeline must
 treat a tuser that arrives before H rows have ended as the start of a new
 frame and discard the partial one. Partial frames come only from a core
-reset or a configuration packet in an open frame; a display reset never
-causes one.
+reset or a configuration packet in an open frame; a display reset causes
+none after it ends.
 
 Each reset must stay low for at least 4 cycles of the slower clock of the
 mode: 54 ns in functional mode (clk_disp at 13.468 ns) and 160 ns in scan

@@ -14,11 +14,16 @@ Conventions
   ``staghorn_axis_out`` uses ``disp_clk`` and ``disp_rst_n``.
 - Every stream between units is valid/ready: a word moves in a cycle where
   both are high, and valid never waits for ready.
-- ``flush`` is a one-cycle pulse from ``staghorn_frame_ctrl``. Every unit
-  that holds frame state returns to its idle state on it, in the next cycle,
-  without clearing data registers. ``frame_start`` is a one-cycle pulse when
-  a configuration has been taken; the configuration outputs are stable from
-  that cycle until the next ``frame_start``.
+- ``flush`` is a one-cycle pulse from ``staghorn_frame_ctrl``, in the cycle
+  after ``config_taken`` when a frame is open; the unpacker raises
+  ``config_taken`` in the cycle after it takes a configuration header from
+  its two-beat input buffer. Every unit that holds frame state returns to
+  its idle state on it, in the next cycle, without clearing data registers.
+  ``frame_start`` is a one-cycle pulse when a configuration has been taken.
+  The configuration outputs are stable from that cycle until the next
+  configuration packet writes them, beat by beat; its first payload beat
+  is written at the edge that begins the flush cycle when a frame is open
+  and the packet is not stalled.
 - Wide register groups with an enable are clocked through
   ``staghorn_clock_gate`` (test enable ``scan_en``). SRAMs are used only
   through ``staghorn_sram_512x64`` and ``staghorn_sram_256x64``, whose read

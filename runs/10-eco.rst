@@ -217,9 +217,10 @@ beat, for example::
   BENCH FAIL test=edges output mismatch, frame 0 beat 0 (at 86678.485 ns, core cycle 9968)
 
 On the patched RTL all twelve pass (sign-off ``bench`` of staghorn_eco, 16
-of 16 items). The matcher never registers more than 4 pixels, so the
-outermost tap rows and columns (-6 and W + 5) are read only with zero
-weight, and the bench reaches -5 and W + 4. The full 4.5-pixel range is
+of 16 items). The matcher never registers more than 4 pixels, so no tap
+reaches row or column -6, the outermost tap row and column on the far
+side (H + 5 and W + 5) are read only with zero weight, and the bench
+reaches -5 and W + 4. The full 4.5-pixel range is
 covered by the model's unit tests of the four edges and the four corners.
 
 Not checked
