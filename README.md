@@ -96,8 +96,9 @@ and why the 24 frames/s half was run again.
   random cycles and not on a proof. The released revisions have none.
 - Run s24-release's first sign-off run of staghorn24_eco was killed for
   lack of memory with four sign-off runs on the machine, and was repeated
-  alone. `make signoff` can run four at once near the end of staghorn24's
-  build, so the next one-command run may meet the same limit.
+  alone. Each sign-off run that `make signoff` starts now waits for one of
+  two machine-wide slots (`scripts/slot.sh`); no one-command run has yet
+  been made with the slots.
 - staghorn24_eco's configuration names the cells that the ECO removes, two
   of them hold buffers named by the base's repair. The list has to be
   renewed whenever staghorn24's base database changes.
