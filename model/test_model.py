@@ -165,7 +165,8 @@ def test_replicate_edges():
     mask = ramp_mask()
     cases = [
         # y, x, shift_x, shift_y, replicate, zero
-        # 4.5 pixels out: every tap reads the same edge pixel
+        # 4.5 pixels out, beyond the 4 pixels that the block's shifts reach, so that every tap is
+        # clamped: every tap reads the same edge pixel
         (32, 0, -1152, 0, 4200, 0),
         (32, 63, 1152, 0, 4830, 0),
         (0, 32, 0, -1152, 1320, 0),
@@ -186,7 +187,7 @@ def test_replicate_corners():
     mask = ramp_mask()
     cases = [
         # y, x, shift_x, shift_y, replicate, zero
-        # 4.5 pixels out in both axes: the corner pixel
+        # 4.5 pixels out in both axes, beyond the block's 4: the corner pixel
         (0, 0, -1152, -1152, 1000, 0),
         (0, 63, 1152, -1152, 1630, 0),
         (63, 0, -1152, 1152, 7300, 0),
