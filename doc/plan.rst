@@ -558,7 +558,10 @@ sign-off run was killed for lack of memory while four sign-off runs
 shared the machine's 48 GiB, and was repeated alone. In one run of ``make
 signoff`` the two lines' sign-off runs could also overlap, four at a time,
 so each sign-off run now waits for one of two machine-wide slots
-(``scripts/slot.sh``, ``SIGNOFF_SLOTS`` in ``flow/backend.mk``).
+(``scripts/slot.sh``, ``SIGNOFF_SLOTS`` in ``flow/backend.mk``). With
+them, one ``make signoff`` built and signed off all four builds in 3 h 21
+min, staghorn24's half in 2 h 33 min, and the machine's used memory
+peaked at 34.3 GB (run release-2.0-b).
 
 RTL freeze of staghorn24
 ~~~~~~~~~~~~~~~~~~~~~~~~

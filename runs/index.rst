@@ -681,3 +681,27 @@ and taps plus macros, over the core.
      - 51.9%
      - 2,762 x 1,841
      - 16-release-2.0
+   * - release-2.0-b
+     - c8fc441
+     - make signoff from an empty build folder, all four builds in one command: release 1.1 of both revisions, SIGNOFF PASS (31 passed each) and every project script; recorded figures equal release-2.0-a's
+     - +0.275 and +0.276 (sign-off)
+     - 0.000
+     - +0.060 and +0.058
+     - 0
+     - 0
+     - 54,497 and 54,475
+     - 52.2%
+     - 2,729 x 1,819
+     - 17-one-command
+   * - release-2.0-b (staghorn24)
+     - c8fc441
+     - the same run's staghorn24 and staghorn24_eco: SIGNOFF PASS (30 and 31 passed) and every project script; recorded figures equal s24-release's
+     - +0.923 and +0.198 (sign-off)
+     - 0.000
+     - +0.050 and +0.050
+     - 0
+     - 0
+     - 58,540 and 58,521
+     - 51.9%
+     - 2,762 x 1,841
+     - 17-one-command

@@ -26,14 +26,14 @@ keep-out is the clear square right of centre.
 
 ## Results
 
-Release 2.0 holds four builds. The released line (staghorn 1.1 and
-staghorn_eco 1.1) comes from run release-2.0-a, `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a clean checkout at
-commit c5cda5a. staghorn24 and staghorn24_eco come from run s24-release,
-`make signoff-staghorn24 SIGNOFF_FLAGS=--record` in a clean checkout at
-commit ab59f69, run beside it. The recorded figures are committed in
-3b26c58 and d918e20. Run record 16-release-2.0 gives both
-and why the 24 frames/s half was run again.
+Release 2.0 holds four builds. All four come from run release-2.0-b,
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
+clean checkout at commit c8fc441, which signed off all four with every
+project script passing in 3 h 21 min (run record 17-one-command). Its
+recorded figures equal, byte for byte in `runs/signoff.csv`, those of the
+two earlier runs at two commits that first gave them (release-2.0-a for
+the released line, s24-release for staghorn24; run record
+16-release-2.0).
 
 | target | specification | staghorn 1.1 | staghorn_eco 1.1 | staghorn24 | staghorn24_eco |
 |---|---|---|---|---|---|
@@ -81,24 +81,17 @@ and why the 24 frames/s half was run again.
   scripts pass, its views and pin-order files.
 - The released ECO revision's 56 ps hold loss is traced to a rerouted
   neighbour of a clock net (run record 16).
+- All four builds from one `make signoff` at one commit (run
+  release-2.0-b), and `signoff run --release` passing for all four in its
+  checkout (32, 32, 31 and 32 passed). Each sign-off run waits for one of two machine-wide
+  slots (`scripts/slot.sh`), since four at once ran out of the machine's
+  48 GiB in run s24-release; with two, the machine peaked at 34.3 GB.
 
 ## Open
 
-- Release 2.0 was not built by one `make signoff`: the released line's
-  figures come from release-2.0-a, and staghorn24's from s24-release,
-  after two fixes that only staghorn24 reads (a routed-repair margin and a
-  delay-gate step in the floorplan check's clock trace) and its ECO
-  revision's list of removed cells. The released line's commands are the
-  same at both commits. One run of `make signoff` at one commit is still
-  to be made.
 - The `rtl` check passes on both staghorn24 revisions, but one compare
   point of about 28,400, `u_warp.vertical_products[24]`, rests on 20,000
   random cycles and not on a proof. The released revisions have none.
-- Run s24-release's first sign-off run of staghorn24_eco was killed for
-  lack of memory with four sign-off runs on the machine, and was repeated
-  alone. Each sign-off run that `make signoff` starts now waits for one of
-  two machine-wide slots (`scripts/slot.sh`); no one-command run has yet
-  been made with the slots.
 - staghorn24_eco's configuration names the cells that the ECO removes, two
   of them hold buffers named by the base's repair. The list has to be
   renewed whenever staghorn24's base database changes.
