@@ -145,9 +145,8 @@ floorplan, scan and select-register checks, the macro clock advance and
 `signoff run --early`. Then for staghorn24: both abandon cases with and
 without the fix of review row C6, the same sign-off checks at 10
 multipliers, staghorn24_eco's bench, and its flow through placement with
-the same checks. From a clean clone with an empty
-HOME it passed in 20 min 43 s at commit 25f37eb, while a sign-off run
-shared the machine.
+the same checks. From a clean clone with an empty HOME it passed in
+19 min 01 s at commit 0cb2188, alone on the machine.
 
     make place          synthesis, floorplan, grid, scan and placement
     make route          clock tree, then global and detailed routing
